@@ -453,11 +453,16 @@ AXI slave.
 
 The first placement measured 0.703 mm2 of placed cells, more than this
 estimate, and filled 53.1% of the plan's core before the clock tree (run 06).
-The flow therefore uses a core of 1,697 by 2,264 um (3536 sites by 599 rows),
-which is 52% at 0.74 mm2 of cells, the placed cells plus 5% for the clock
-tree and hold repair (run 08).  The macro script gives the extra height to
-the six pin channels, which are 132 um rather than 110 um.  The outline is
-fixed again at RTL freeze from the final database.
+The first routed database then held 2,043,402 um2 of cells and macros, 53.2%
+of its core.  At RTL freeze the core is therefore 3576 sites by 606 rows
+(1,716.48 by 2,290.68 um, 3.932 mm2), which is 52% of that area, in a die of
+1,732.5 by 2,310 um, exactly 4:3 (run 12).  The macro script gives the extra
+height to the six pin channels.
+
+Rows stop 2.5 um short of every macro edge.  The macros' NWell reaches their
+outline and a cell's NWell reaches 0.39 um past its row, so a row that runs
+closer leaves less than the 1.8 um of PWell that the kit's NW.b1 rule asks
+for between the two wells.
 
 Macro column
 ~~~~~~~~~~~~
@@ -623,7 +628,10 @@ clock transition at the macro pins under 0.2 ns at the slow corner, because the
 macros' hold time grows with it.
 
 The axi_clk tree is balanced to the mean insertion delay of the clk tree,
-because the paths between the two domains see the difference.  The port
+because the paths between the two domains see the difference.  Each clock
+mux drives its tree through a strong root buffer beside it, and the axi_clk
+delay cells stand between the mux and that buffer, so that none of them
+drives a long net.  The port
 registers of all interfaces are clocked within 0.15 ns of the mean arrival,
 which is 2% of the period.  The leaf fanout is at most 8, which is Liberty's
 limit on this kit.  You check the lead on the routed database by comparing the
