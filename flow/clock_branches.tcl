@@ -2,8 +2,15 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set lead_target 1.1
 set tolerance 0.1
+
+# Aim the lead below its 1.1 ns
+# The trim reads the late arrival at A_CLK, which carries the 5% derate,
+# against the register mean, which carries none, so it sees a lead about
+# 0.13 ns shorter than the one that the clock-tree check measures. Trimmed
+# to 1.1 ns this way, the first routed base came out at 1.17 to 1.33 ns; a
+# target of 0.95 ns gave 1.04 to 1.10 ns after the tree.
+set lead_target 0.95
 
 # Read the late rising arrival of clk or axi_clk at a pin, slow corner, in ns
 proc late_arrival {pin_name {clock clk}} {
@@ -253,7 +260,8 @@ foreach leaf $leaf_cells {
 puts "clock_branches: $::delay_count delay cells in the macro branch"
 
 # Delay the axi_clk tree to the register mean of clk
-# Delay cells go between the AXI clock mux and the tree, beside the mux.
+# Delay cells go between the AXI clock mux and the root buffer, beside the
+# mux, where each drives only the next cell's input.
 set axi_mux [$block findInst u_axi_clk_mux.u_mux]
 for {set round 0} {$round < 16} {incr round} {
   set register_mean [mean_clock_arrival clk slow]

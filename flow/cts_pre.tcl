@@ -23,21 +23,27 @@ puts "cts_pre: [llength $::macro_clock_pins] macro clock pins taken off $::macro
 # exclusive fence, away from the registers and macro pins that they drive.
 source [file join [file dirname [info script]] fence_join.tcl]
 
-# Buffer the clk mux output
-# The mux (sg13g2_mux2_2) would drive the long net to the tree's centre
+# Buffer the clock mux outputs
+# A mux (sg13g2_mux2_2) would drive the long net to its tree's centre
 # itself, which cost 0.6 ns at the slow corner. A strong buffer beside it
-# drives that net instead.
-set mux [$block findInst u_clk_mux.u_mux]
-set output [$mux findITerm X]
-set tree [$output getNet]
-set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clock_root_buffer]
-set feed [odb::dbNet_create $block clock_root]
-$feed setSigType CLOCK
-$output disconnect
-$output connect $feed
-[$root findITerm A] connect $feed
-[$root findITerm X] connect $tree
-lassign [$mux getLocation] x y
-$root setLocation [expr {$x + [[$mux getMaster] getWidth]}] $y
-$root setPlacementStatus PLACED
-puts "cts_pre: clock_root_buffer drives [$tree getName]"
+# drives that net instead. On axi_clk the buffer also keeps the tree's
+# load off the delay cells that clock_branches.tcl puts behind the mux.
+proc buffer_clock_root {mux_name buffer_name} {
+  set block [ord::get_db_block]
+  set mux [$block findInst $mux_name]
+  set output [$mux findITerm X]
+  set tree [$output getNet]
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $buffer_name]
+  set feed [odb::dbNet_create $block ${buffer_name}_net]
+  $feed setSigType CLOCK
+  $output disconnect
+  $output connect $feed
+  [$root findITerm A] connect $feed
+  [$root findITerm X] connect $tree
+  lassign [$mux getLocation] x y
+  $root setLocation [expr {$x + [[$mux getMaster] getWidth]}] $y
+  $root setPlacementStatus PLACED
+  puts "cts_pre: $buffer_name drives [$tree getName]"
+}
+buffer_clock_root u_clk_mux.u_mux clock_root_buffer
+buffer_clock_root u_axi_clk_mux.u_mux axi_clock_root_buffer
