@@ -53,6 +53,7 @@ export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
 export POST_TAPCELL_TCL = $(FLOW_DIR)/channels.tcl
 export PIN_ORDER_FILE = $(FLOW_DIR)/pin_order.txt
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
@@ -65,6 +66,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 # Cells that repair drops onto the macro column must reach its east edge.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {800 200}
+
+# Repair margins
+# An A_DOUT load reached 69 fF against 64 on the extracted routed base, so
+# repair aims 20% inside Liberty's limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Clock tree, routing and fill
 include $(FLOW_DIR)/cts.mk

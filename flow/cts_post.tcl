@@ -12,6 +12,9 @@ estimate_parasitics -placement
 # Add the macro branch and balance the AXI tree
 source [file join [file dirname [info script]] clock_branches.tcl]
 
+# Bring early port registers to the mean
+source [file join [file dirname [info script]] port_clocks.tcl]
+
 # Buffer the test controls
 # Case analysis holds dft_scan_en and dft_test_mode in both modes, and repair
 # leaves a constant net alone. Both are freed for one repair_design, which
@@ -22,6 +25,13 @@ repair_design_helper
 
 # Keep nets from crossing the macros between channels
 source [file join [file dirname [info script]] channel_split.tcl]
+detailed_placement
+
+# Repair the nets that the split lengthened
+# A split net's driver still reaches the channel mouth, up to 780 um away,
+# and an unrepaired sg13g2_sdfrbp_1 there gave macro A_DIN slews of 2.1 ns.
+estimate_parasitics -placement
+repair_design_helper
 detailed_placement
 
 # Count port budgets from the tree that now stands
