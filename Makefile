@@ -29,13 +29,26 @@ cts: sram-libs restamp stale-floorplan stale-place stale-cts
 	$(ORFS) cts
 	FLOW_VARIANT=$(FLOW_VARIANT) scripts/restamp.sh record
 
-route: sram-libs restamp stale-floorplan stale-place stale-cts
+route: sram-libs restamp stale-floorplan stale-place stale-cts stale-route
 	$(ORFS) route
+	$(MAKE) --no-print-directory route-repair
 	FLOW_VARIANT=$(FLOW_VARIANT) scripts/restamp.sh record
 
-final: sram-libs restamp stale-floorplan stale-place stale-cts
+final: sram-libs restamp stale-floorplan stale-place stale-cts stale-route
+	$(ORFS) route
+	$(MAKE) --no-print-directory route-repair
 	$(ORFS) finish
 	FLOW_VARIANT=$(FLOW_VARIANT) scripts/restamp.sh record
+
+# Repair the routed database on its extracted wires
+# The repaired database takes the place of 5_route.odb, from which the flow's
+# final stage starts.
+.PHONY: route-repair
+route-repair: $(RESULTS)/5_4_repair.odb
+
+$(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_fillcell.odb flow/route_repair.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+	cp $@ $(RESULTS)/5_route.odb
 
 # Keep the built stages of a fresh checkout whose inputs are unchanged
 .PHONY: restamp
@@ -63,16 +76,18 @@ $(FLOW_WORK)/lib/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 FLOORPLAN_INPUTS = flow/config.mk flow/make_tracks.tcl flow/fastroute.tcl flow/floorplan.tcl \
   $(wildcard flow/scan_replace.tcl)
 MACRO_INPUTS = flow/pins.tcl flow/pin_order.txt
-TAPCELL_INPUTS = flow/channels.tcl
+TAPCELL_INPUTS = flow/rows.tcl flow/channels.tcl
 PLACE_INPUTS = flow/global_place.tcl $(wildcard flow/scan_stitch.tcl)
 DETAIL_PLACE_INPUTS = flow/detail_place.tcl
+ROUTE_INPUTS = flow/route.mk flow/grt_pre.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_branches.tcl flow/clock_fanout.tcl \
-  flow/fence_join.tcl flow/channel_split.tcl flow/brno_ist_func.sdc
+  flow/fence_join.tcl flow/channel_split.tcl flow/port_clocks.tcl flow/brno_ist_func.sdc
 
-.PHONY: stale-floorplan stale-place stale-cts
+.PHONY: stale-floorplan stale-place stale-cts stale-route
 stale-floorplan: $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb $(RESULTS)/2_3_floorplan_tapcell.odb
 stale-place: $(RESULTS)/3_3_place_gp.odb $(RESULTS)/3_5_place_dp.odb
 stale-cts: $(RESULTS)/4_1_cts.odb
+stale-route: $(RESULTS)/5_1_grt.odb
 
 $(RESULTS)/2_1_floorplan.odb: $(FLOORPLAN_INPUTS)
 	rm -f $@
@@ -90,6 +105,9 @@ $(RESULTS)/3_5_place_dp.odb: $(DETAIL_PLACE_INPUTS)
 	rm -f $@
 
 $(RESULTS)/4_1_cts.odb: $(CTS_INPUTS)
+	rm -f $@
+
+$(RESULTS)/5_1_grt.odb: $(ROUTE_INPUTS)
 	rm -f $@
 
 # Gate the placed database

@@ -9,5 +9,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 # left to the routed database's ECO.
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# Antenna repair after routing
+# The routed database's repair stage routes every net again, so the flow's
+# detailed route leaves antennas to that stage, where a diode that can't be
+# legalized near its gate is placed with a longer reach.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # Fill without decap cells, which break the Metal1 rules of this kit
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
