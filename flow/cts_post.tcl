@@ -14,6 +14,7 @@ source [file join [file dirname [info script]] clock_branches.tcl]
 
 # Bring early port registers to the mean
 source [file join [file dirname [info script]] port_clocks.tcl]
+estimate_parasitics -placement
 
 # Buffer the test controls
 # Case analysis holds dft_scan_en and dft_test_mode in both modes, and repair
