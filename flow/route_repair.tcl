@@ -8,6 +8,19 @@ if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Drop the channel fences
+# Every cell stands in its place by now, and the placer keeps cells that
+# belong to no fence out of a fenced channel. With the fences in place, a hold
+# buffer for a macro pin went 594 um away to the channel's mouth, which left
+# a 1.26 ns slew at the pin, and diodes for gates deep in a channel found no
+# site within repair_antennas' reach (DPL-0036).
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # Time the routed tree against the constraints
 set ::clock_tree_built 1
 source $::env(BRNO_FUNC_SDC)
@@ -55,23 +68,8 @@ global_route -start_incremental
 repair_design_helper
 repair_timing_helper
 
-# Legalize only the new and resized cells
-# Every other cell is locked where it stands, so that their routes hold.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed $name] || [$inst getPlacementStatus] ne "PLACED"} {
-    continue
-  }
-  if {[lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+# Legalize the new and resized cells
 detailed_placement {*}$::env(BRNO_DETAIL_PLACEMENT_ARGS)
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
 
 # Count the touched cells
 set touched 0
