@@ -27,15 +27,22 @@ source $::env(BRNO_FUNC_SDC)
 set_propagated_clock [all_clocks]
 
 # Read the extracted wires at each corner
-# Every corner takes the same extraction, since the flow's rules are nominal.
-# Sign-off reads 11% more resistance and capacitance at the slow corner, which
-# the repair margins of the flow cover.
+# The flow's extraction rules are nominal, and sign-off reads the slow corner
+# with about 11% more resistance and capacitance and the fast corner with 11%
+# less. Scaled so, the worst setup path of the first repaired base read
+# -0.15 ns here against sign-off's -0.18 ns, where the nominal wires gave
+# +0.25 ns.
 proc extract_routed {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/5_4_repair_$name.spef
-  write_spef $spef
+  set scale 1.0
   foreach corner $::env(CORNERS) {
+    set factor [dict get {slow 1.11 fast 0.89} $corner]
+    set step [expr {$factor / $scale}]
+    adjust_rc -res_factor $step -cc_factor $step -gndc_factor $step
+    set scale $factor
+    set spef $::env(RESULTS_DIR)/5_4_repair_${name}_$corner.spef
+    write_spef $spef
     read_spef -corner $corner $spef
   }
 }
@@ -66,6 +73,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design_helper
+
+# Repair setup and hold with margins for the new route
+# Routing every net again moves slack by several tens of picoseconds. With
+# the flow's hold margin of 0.05 ns, the first repaired base read -0.02 ns of
+# hold after its new route.
+set ::env(SETUP_SLACK_MARGIN) 0.05
+set ::env(HOLD_SLACK_MARGIN) 0.08
 repair_timing_helper
 
 # Legalize the new and resized cells
@@ -131,10 +145,15 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Report what the repair left
-extract_routed after
-report_misses "after repair"
+# Write the repaired database
+# Extraction strips the router's patch shapes from the wires (61,000 of them,
+# which then read as Metal2 to Metal4 minimum-area errors), so the database
+# is written before the last extraction.
 if {![design_is_routed]} {
   utl::error FLW 930 "route_repair: the repaired design has unrouted nets"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_4_repair.odb
+
+# Report what the repair left
+extract_routed after
+report_misses "after repair"
