@@ -147,13 +147,11 @@ check_placement
 
 # Write the repaired database
 # Extraction strips the router's patch shapes from the wires (61,000 of them,
-# which then read as Metal2 to Metal4 minimum-area errors), so the database
-# is written before the last extraction.
+# which then read as Metal2 to Metal4 minimum-area errors). A second scaled
+# extraction in the same session read -1.235 ns of setup where a fresh one
+# read -0.29 ns, so the repaired wires are judged by the final report and
+# sign-off, not here.
 if {![design_is_routed]} {
   utl::error FLW 930 "route_repair: the repaired design has unrouted nets"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_4_repair.odb
-
-# Report what the repair left
-extract_routed after
-report_misses "after repair"
