@@ -10,3 +10,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 10_alternating_straps,2026-12-24,24f74da+pdn,detailed placement,0.25,0,-0.72,0,,710806
 11_clock_tree,2026-12-24,08baad8,clock tree and trial global route,0.11,0,-0.08,0,,2043402
 12_routed_base,2026-12-24,6e15f2f,final (signoff),-0.378,-0.506,-0.056,0,460,2065140
+13_first_repair,2026-12-24,d630b3c,final (signoff),-0.179,-0.494,-0.044,0,36311,2070602
+14_repaired_base,2026-12-24,e4e6e67,final (signoff),-0.313,-0.507,0.058,0,0,2076555
