@@ -94,3 +94,9 @@ max = 784
 [[goal]]
 figure = "bench_max_restore_read_to_pin_cycles"
 max = 5
+
+# outline fixed at RTL freeze: the 4:3 die of 1,732.5 x 2,310 um whose core
+# holds the measured cells and macros at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 4002100
