@@ -531,6 +531,9 @@ a read on R once the main domain has performed it.  BRESP and RRESP are OKAY
 (0b00) or SLVERR (0b10), and RDATA is 0 with SLVERR.
 
 The main domain answers an access three ``clk`` cycles after it performs it.
+A write takes effect at the edge that ends the cycle in which it is performed.
+A read returns the register's value in the following cycle, so that a flag set
+or a count advanced in either cycle is seen by the read.
 If it has seen its own reset in that time, the answer is SLVERR, and a write
 in that window may or may not have taken effect.
 

@@ -209,8 +209,6 @@ module axi_lite_slave (
         end
     end
 
-    assign req_address = req_write ? write_address : read_address;
-
     // Toggle the request
     always_ff @(posedge clk_axi) begin
         if (handshake_clear) begin
@@ -219,6 +217,15 @@ module axi_lite_slave (
         end else if (issue_write | issue_read) begin
             req_toggle <= !req_toggle;
             req_write <= issue_write;
+        end
+    end
+
+    // Register the request's address, so that the main domain decodes it from a flop
+    always_ff @(posedge clk_axi) begin
+        if (issue_write) begin
+            req_address <= write_address;
+        end else if (issue_read) begin
+            req_address <= read_address;
         end
     end
 

@@ -76,9 +76,11 @@ module ist_regs (
     logic                   perform;
     logic [2:0]             answer_delay;
 
-    logic                   signature_word;
+    logic [11:2]            read_address;
+    logic                   read_signature_word;
+    logic                   read_expected_word;
+    logic                   read_mapped;
     logic                   expected_word;
-    logic                   mapped;
     logic [31:0]            status_value;
     logic [31:0]            read_value;
     logic [31:0]            byte_mask;
@@ -150,17 +152,28 @@ module ist_regs (
         end
     end
 
-    // Decode the address
+    // Decode the write address
     assign expected_word = req_address[11:5] == BLOCK_EXPECTED;
-    assign signature_word = req_address[11:5] == BLOCK_SIGNATURE;
-    assign mapped = (req_address <= WORD_INJECT_BITS) | expected_word | signature_word;
+
+    // Keep the address of the access for the read one cycle later
+    // The read decode then starts from a flop of this domain, not from the AXI side.
+    always_ff @(posedge clk_main) begin
+        if (perform) begin
+            read_address <= req_address;
+        end
+    end
+
+    // Decode the read address
+    assign read_expected_word = read_address[11:5] == BLOCK_EXPECTED;
+    assign read_signature_word = read_address[11:5] == BLOCK_SIGNATURE;
+    assign read_mapped = (read_address <= WORD_INJECT_BITS) | read_expected_word | read_signature_word;
 
     // Select the read value
     assign status_value = {21'h0, phase, 2'b00, status_refused_busy, status_refused_length, fault_level, run_pass, status_done, busy};
 
     always_comb begin
         read_value = 32'h0;
-        case (req_address)
+        case (read_address)
             WORD_ID: read_value = ID_VALUE;
             WORD_STATUS: read_value = status_value;
             WORD_FAULT_CAUSE: read_value = {27'h0, fault_cause};
@@ -175,10 +188,10 @@ module ist_regs (
             WORD_INJECT_CTRL: read_value = {16'h0, cfg_inject_ctrl};
             WORD_INJECT_BITS: read_value = {17'h0, cfg_inject_bits};
             default: begin
-                if (expected_word) begin
-                    read_value = cfg_expected[{req_address[4:2], 5'b00000} +: 32];
-                end else if (signature_word) begin
-                    read_value = signature[{req_address[4:2], 5'b00000} +: 32];
+                if (read_expected_word) begin
+                    read_value = cfg_expected[{read_address[4:2], 5'b00000} +: 32];
+                end else if (read_signature_word) begin
+                    read_value = signature[{read_address[4:2], 5'b00000} +: 32];
                 end
             end
         endcase
@@ -186,8 +199,8 @@ module ist_regs (
 
     // Keep the payload for the answer
     always_ff @(posedge clk_main) begin
-        if (perform) begin
-            ack_error <= !mapped;
+        if (answer_delay[0]) begin
+            ack_error <= !read_mapped;
             ack_read_data <= read_value;
         end
     end
