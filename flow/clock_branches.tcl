@@ -4,20 +4,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tolerance 0.1
 
-# Aim the lead below its 1.1 ns
-# The trim reads the late arrival at A_CLK, which carries the 5% derate,
-# against the register mean, which carries none, so it sees a lead about
-# 0.13 ns shorter than the one that the clock-tree check measures. Trimmed
-# to 1.1 ns this way, the first routed base came out at 1.17 to 1.33 ns; a
-# target of 0.95 ns gave 1.04 to 1.10 ns after the tree.
-set lead_target 0.95
+# Aim the lead at 1.1 ns
+set lead_target 1.1
 
-# Read the late rising arrival of clk or axi_clk at a pin, slow corner, in ns
-proc late_arrival {pin_name {clock clk}} {
+# Read the rising arrival of clk or axi_clk at a pin, slow corner, in ns
+# The arrival is taken midway between the early and the late one, as the
+# register mean is, so that the trim reads the lead as the clock-tree check
+# does. The late arrival alone read the lead 0.13 ns short.
+proc clock_arrival_at {pin_name {clock clk}} {
   sta::worst_slack_cmd max
   set pin [sta::find_pin $pin_name]
-  set found [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
-  return [expr {[dict get $found [list $clock slow rise]] * 1e9}]
+  set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  return [expr {[dict get $found $clock slow] * 1e9}]
 }
 
 # Add a cell of a master at a point in microns, to be legalized later
@@ -134,7 +132,7 @@ foreach net [$block getNets] {
     continue
   }
   set driver [driver_of $net]
-  set arrival [late_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  set arrival [clock_arrival_at "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
   set points {}
   foreach iterm [$net getITerms] {
     lassign [$iterm getAvgXY] ok x y
@@ -229,7 +227,7 @@ proc leaf_arrival {leaf} {
   lassign $leaf cell macros
   set latest 0
   foreach macro $macros {
-    set latest [expr {max($latest, [late_arrival "[$macro getName]/A_CLK"])}]
+    set latest [expr {max($latest, [clock_arrival_at "[$macro getName]/A_CLK"])}]
   }
   return $latest
 }
@@ -289,7 +287,7 @@ detailed_placement
 estimate_parasitics -placement
 set register_mean [mean_clock_arrival clk slow]
 foreach name $::macro_clock_pins {
-  set arrival [late_arrival "$name/A_CLK"]
+  set arrival [clock_arrival_at "$name/A_CLK"]
   set slew [get_property [sta::find_pin "$name/A_CLK"] slew_max]
   puts [format "clock_branches: %s A_CLK at %.3f ns, lead %.3f ns, slew %.3f ns" $name $arrival \
     [expr {$register_mean - $arrival}] $slew]

@@ -9,6 +9,10 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] clock_fanout.tcl]
 estimate_parasitics -placement
 
+# Balance the gated branches against the ungated registers
+source [file join [file dirname [info script]] gate_balance.tcl]
+gate_balance tree
+
 # Add the macro branch and balance the AXI tree
 source [file join [file dirname [info script]] clock_branches.tcl]
 
@@ -33,6 +37,10 @@ detailed_placement
 # and an unrepaired sg13g2_sdfrbp_1 there gave macro A_DIN slews of 2.1 ns.
 estimate_parasitics -placement
 repair_design_helper
+detailed_placement
+
+# Balance the gated branches again, since split buffers joined the tree
+gate_balance split
 detailed_placement
 
 # Count port budgets from the tree that now stands

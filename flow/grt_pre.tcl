@@ -21,11 +21,15 @@ puts "grt_pre: $ruled clock nets routed without a non-default rule"
 # pins' nets, and overflowed horizontally with Metal3 at half capacity.
 set_global_routing_layer_adjustment Metal3 0.35
 
-# Open the channel fences to new cells
-# Repair and antenna diodes are legalized inside their commands, with no
-# chance to join a fence first, and a diode beside a channel cell could not
-# be placed (DPL-0036). The fences' members stay inside them, and other
-# cells, diodes and fill among them, may now stand in a channel too.
-foreach region [[ord::get_db_block] getRegions] {
-  $region setRegionType INCLUSIVE
+# Drop the channel fences
+# Every cell stands in its place by now. Repair and antenna diodes are
+# legalized inside their commands, and the placer keeps a cell that belongs to
+# no fence out of a fenced channel even when the fence is inclusive, so two
+# diodes for gates in a channel found no site (DPL-0036).
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
 }
