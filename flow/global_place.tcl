@@ -8,3 +8,7 @@ if {[file exists $scan_stitch]} {
 } else {
   puts "global_place: no scan_stitch.tcl, chains stay unstitched"
 }
+
+# Share the tie cells among nearby constant pins
+# The stitching has already dropped each scan output's tie.
+source [file join [file dirname [info script]] tie_share.tcl]
