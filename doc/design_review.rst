@@ -10,9 +10,8 @@ D1 to D13 come from a review of the changed plan (four-phase handshakes,
 settings latched at the start, synchronous clears of the handshake), which had
 only the requirements, the specification and the interface.
 The fixes are in *Brno-IST interface* and *Brno-IST specification*, and each
-row names the test or run that covers it.  Runs in
-italics are named by purpose until the testbench's plusargs names replace
-them.
+row names the runs that cover it.  A bench run is named by its plusargs
+(``+test=...``), and a flow run by the title of its run record.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +32,9 @@ them.
      - A drain phase with chain_se low for P = 0, and the first restore read
        held back until the last save write is in and the saved CRC is
        latched.
-     - *zero patterns* (L = 1, 2, 3, 8 and 767), and the RTL assertion that
-       no macro is read and written on one edge
+     - ``+test=p0`` (L = 1, 2, 3, 8 and 767, with R0 checked at Q+L+6), and
+       the RTL assertion that no macro is read and written on one edge, which
+       every bench run carries
    * - R2
      - After one AXI write, rst_n pulsed alone cleared the main side's copy of
        the request toggle but not the AXI side's, so the last access, possibly
@@ -44,8 +44,8 @@ them.
      - The handshake registers of both sides are cleared when either reset is
        asserted, and a transfer in flight when the main domain enters reset
        is answered with SLVERR.
-     - *resets*, with each reset alone starting in each cycle of a transfer
-       between the clocks
+     - ``+test=reset_main`` and ``+test=reset_axi``, with each reset alone
+       swept over every cycle of a write and a read between the clocks
    * - R3
      - Each raw reset reached logic of the other clock (the AXI ready logic,
        and the main-side readers of the request) at any moment, through no
@@ -54,7 +54,8 @@ them.
      - Each domain synchronizes the other domain's reset, the crossing logic
        is reset by both, and the reset crossings are declared in the sign-off
        configuration.
-     - the sign-off crossings check, and *resets*
+     - the sign-off crossings check, ``+test=reset_main``,
+       ``+test=reset_axi`` and ``+test=reset_both``
    * - R4
      - A column of all 14 macros left seven pin channels of about 65 um in a
        2,220 um core.  About 270 wires cross a channel's mouth, against 200
@@ -64,8 +65,8 @@ them.
      - The check macros move to the south and north ends of the east region.
        Six channels remain, each sized from the wires at its mouth less the
        tracks under the grid's via stacks (at least 29 rows).
-     - global route with no overflow, and the congestion map in the run
-       record
+     - *Channel fences* (no overflow), and *Routed base at the 52% outline*
+       (no overflow, with the congestion map)
    * - R5
      - With P = 1 a capture_ack that never came left quiesce_req high for
        good, with the pair holding a test pattern and its state only in the
@@ -74,7 +75,8 @@ them.
      - medium
      - Programmable timeouts on both acknowledges.  A capture timeout
        restores the saved image before it raises fault.
-     - *timeouts and refusals*
+     - ``+test=timeouts`` (quiesce_ack withheld, capture_ack withheld at
+       the first and the second capture, each restore checked)
    * - R6
      - With ROW_BITS = 512 and L = 600, slice 512 wrapped onto row 0, so the
        restore shifted slices 512 and 513 into the places of slices 0 and 1
@@ -82,8 +84,9 @@ them.
      - medium
      - L runs from 1 to ROW_BITS.  A start with L out of range, or while a
        run is busy, is refused with an error status before quiesce_req rises.
-     - *timeouts and refusals* (L = 0, L = ROW_BITS + 1, start while busy),
-       and *ROW_BITS 512* (L = 513)
+     - ``+test=refuse`` (L = 0, ROW_BITS + 1 and 2047, a start while busy),
+       and ``+test=row512 +row_bits=512`` of the 512-bit build in
+       ``tests/row512.sh`` (L = 513)
    * - R7
      - The plan quoted 1.05 ns for A_DIN hold at the slow corner, but the
        Liberty tables reach 1.2 ns.  With 0.05 ns of uncertainty and the 5%
@@ -93,8 +96,11 @@ them.
      - The macros are clocked about 1.1 ns ahead at the slow corner, the
        hold budget is stated after derate, and delay cells go only on pins
        that are still short.
-     - hold at the slow and fast corners in the first routed run, and the
-       lead measured on the routed database
+     - *Clock tree with the macro lead* (lead of 1.014 to 1.245 ns),
+       *Routed base at the 52% outline* (the first routed hold, 31 misses at
+       the fast corner), and *Repaired base with
+       corner-scaled extraction* (hold met at every corner, lead measured in
+       both modes at both corners)
    * - R8
      - The read-path budget took 0.1 ns for the read register's setup and
        the whole clock lead.  sg13g2_sdfrbp_1 needs about 0.3 ns and the
@@ -103,8 +109,9 @@ them.
      - medium
      - The budget uses the Liberty setup (0.31 ns) and the lead after derate
        (0.90 ns).
-     - placed timing at 7.52 ns and a timing report at 7.25 ns, each kept as
-       a run record
+     - *Placement at 7.52 ns within budget* (placed timing at 7.52 ns and
+       at 7.25 ns), and *Repaired base with corner-scaled extraction*
+       (setup at 7.25 ns on the routed base)
    * - C1
      - Resetting one domain alone faked a transfer across the toggle
        handshake.  After an odd number of transfers both toggles are 1, and
@@ -119,9 +126,10 @@ them.
        blocks its handshake input and clears its toggle and payload
        synchronously, in its own clock, only once the other side is blocked.
        Both clears end before either side unblocks.
-     - *resets* (each reset alone and both, at 16 clk cycles, from a random
-       start state, starting in each cycle of a transfer, with an access in
-       the first cycle after), and the sign-off crossings check
+     - ``+test=reset_main``, ``+test=reset_axi`` and ``+test=reset_both``
+       (16 clk cycles, from random start states, in mid-run, in mid-traffic
+       and swept over every cycle of a transfer, each with an access in the
+       first cycle after), and the sign-off crossings check
    * - C2
      - A late acknowledge was taken as the answer to a new request.  After a
        timeout the old acknowledge rises at last, and a retry that finds it
@@ -132,9 +140,9 @@ them.
        acknowledge has been sampled low, the answer is the first high level
        sampled after the request rose, and the partner holds the acknowledge
        until it sees the request fall.
-     - *four-phase handshakes* (quiesce_ack still high at a new start,
-       capture_ack slow to fall with a short L, an acknowledge that rises
-       after its timeout)
+     - ``+test=handshake`` (quiesce_ack still high at a new start and
+       through a quiesce timeout, capture_ack slow to fall with L = 5), and
+       ``+test=timeouts`` (acknowledges one edge after their timeouts)
    * - C3
      - A configuration write during a run changed the running run.  L
        written from 768 to 512 in mid-run made the restore shift 512 slices
@@ -142,8 +150,9 @@ them.
      - medium
      - Every run setting is latched at the accepted start.  A write while
        busy is stored and takes effect at the next accepted start.
-     - *registers* (L = 512 written during a run of L = 768, which still
-       restores 768 slices)
+     - ``+test=refuse`` (L = 0, 512 and 5 written during a run of L = 768,
+       which still restores 768 slices, and every setting rewritten while a
+       run waits for quiesce_ack)
    * - D1
      - A main reset that fell just before the main side performed an access left the register file in reset while the acknowledge still flipped, so a lost write was answered OKAY.
      - high
@@ -208,4 +217,6 @@ them.
      - At the fast corner one delay cell is not enough for a chain_so port register clocked 0.15 ns after the mean.
      - low
      - Hold repair of the flow inserts what is needed, and the specification budgets two delay cells.
-     - hold at the fast corner in the first routed run
+     - *Routed base at the 52% outline* (31 hold misses at the fast corner,
+       the worst -0.056 ns at a chain_so port register), and *Repaired base
+       with corner-scaled extraction* (hold met at every corner)

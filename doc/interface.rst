@@ -272,9 +272,12 @@ rising edges of ``clk``.
   samples the row's last slice, or its last used slice for a partial last row
   (that is, its last save shift edge).  The last save write is therefore at
   edge Q+L+3, and the full save takes L+3 cycles, counted from Q.
-* The first restore read is sampled by the save memory at an edge R0 of at
-  least Q+L+4, after the last save write and after SAVED_CRC has been latched.
-  This holds for every P, whatever the speed of ``capture_ack``.  ``chain_se`` rises for the restore at edge R0+3, and the first
+* The first restore read is sampled by the save memory at edge R0.  With
+  P = 0, R0 is Q+L+6.  With P of 1 or more, R0 is F+3, where F is the edge at
+  which ``capture_req`` falls for the last capture (A+1 for an answer, C+T+2
+  for a timeout).  R0 is thus at least Q+L+6 for every P, whatever the speed
+  of ``capture_ack``, and follows the last save write and the latch of
+  SAVED_CRC.  ``chain_se`` rises for the restore at edge R0+3, and the first
   restored slice is launched on ``chain_si`` at the same edge.
 * Row r of the restore is read at edge R0 + 3r (768) or R0 + 2r (512).  Slice
   s is launched on ``chain_si`` at edge R0+3+s.  The last slice of a row thus

@@ -5,7 +5,7 @@ SIGNOFF_OUT ?= build/signoff/brno_ist
 SIGNOFF_CORES ?= 8
 SIGNOFF_RECORD ?= --record
 FINAL_DB = $(RESULTS)/6_final.odb
-SIGNOFF_CHECKS = check-final clock-tree scan-sim xsim xsim-netlist
+SIGNOFF_CHECKS = check-final clock-tree scan-sim xsim xsim-netlist prove-mutants
 
 .PHONY: signoff signoff-run signoff-checks
 

@@ -171,6 +171,7 @@ module brno_ist_tb;
     longint address_edge;
     longint data_edge;
     longint answer_edge;
+    longint valid_edge;
   } axi_result_t;
 
   bit axi_in_reset = 1;
@@ -234,6 +235,7 @@ module brno_ist_tb;
     result.address_edge = -1;
     result.data_edge = -1;
     result.answer_edge = -1;
+    result.valid_edge = -1;
     return result;
   endfunction
 
@@ -403,6 +405,9 @@ module brno_ist_tb;
     if (!axi_in_reset && local_result.address_edge >= 0) begin
       waited = 0;
       forever begin
+        // The last axi_clk rising edge is one clk edge back
+        if (s_axi_rvalid && local_result.valid_edge < 0)
+          local_result.valid_edge = edge_count - 1;
         s_axi_rready = random_between(1, 100) <= ready_percent;
         if (s_axi_rready && s_axi_rvalid) begin
           local_result.answered = 1;
@@ -1730,6 +1735,9 @@ module brno_ist_tb;
     longint completed;
     int runs;
     int counts [3] = '{0, 0, 0};
+    int closest_seen;
+    int latest_missed;
+    int relative;
     logic [11:0] reserved [8] = '{12'h038, 12'h03C, 12'h080, 12'h084, 12'h0FC, 12'h100, 12'h7FC, 12'hFFC};
     partners(0, 3, 0, 3);
     $display("registers: access types, strobes, reserved addresses and requests that meet");
@@ -1874,10 +1882,45 @@ module brno_ist_tb;
       counts[value[STATUS_DONE] ? 0 : 1]++;
     end
     $display("  W1C of DONE swept over its setting edge: %0d left it set, %0d cleared it", counts[0], counts[1]);
+
     shadow[ADDR_STATUS[6:2]] = value;
     shadow[ADDR_SAVED_CRC[6:2]] = case_crc;
     shadow[ADDR_RESTORED_CRC[6:2]] = case_crc;
     check_registers("after the W1C sweep");
+
+    // Sweep a read of STATUS over the edge that sets DONE
+    // A read samples the register in the cycle after it is performed and is answered three
+    // cycles after that, and RVALID is registered on the AXI side. A read that saw DONE must
+    // therefore raise RVALID at least three edges after the run's end, and a read accepted
+    // after the end must see DONE.
+    closest_seen = 1000;
+    latest_missed = -1000;
+    for (int offset = 0; offset < 48; offset++) begin
+      // Shift the run's end by one clk cycle against axi_clk in every other pass
+      partners(offset % 2, offset % 2, 0, 0);
+      expect_case();
+      start_run();
+      wait_cycles(offset / 2);
+      axi_read(ADDR_STATUS, read_result, 0);
+      await_run_end(run_limit());
+      wait_cycles(4);
+      relative = int'(read_result.valid_edge - cluster.end_edge);
+      if (!read_result.answered || read_result.response != RESP_OKAY || read_result.valid_edge < 0) begin
+        report($sformatf("STATUS read %0d cycles after a start was not answered OKAY", offset));
+      end else if (read_result.data[STATUS_DONE]) begin
+        closest_seen = relative < closest_seen ? relative : closest_seen;
+        if (relative < 3)
+          report($sformatf("STATUS read with RVALID at edge %0d saw DONE, set at edge %0d", read_result.valid_edge, cluster.end_edge));
+      end else begin
+        latest_missed = relative > latest_missed ? relative : latest_missed;
+        if (read_result.address_edge > cluster.end_edge)
+          report($sformatf("STATUS read accepted at edge %0d missed DONE, set at edge %0d", read_result.address_edge, cluster.end_edge));
+      end
+    end
+    $display("  STATUS read swept over the setting edge E of DONE: seen from RVALID at E+%0d, missed up to RVALID at E+%0d", closest_seen,
+             latest_missed);
+    shadow[ADDR_STATUS[6:2]] = (32'h1 << STATUS_DONE) | (32'h1 << STATUS_PASS);
+    check_registers("after the read sweep");
 
     // Send random traffic on both channels
     for (int i = 0; i < 60; i++) begin

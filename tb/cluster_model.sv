@@ -73,6 +73,7 @@ module cluster_model
   longint burst_end_edge = -1;
   longint end_edge = -1;
   longint capture_request_edge = -1;
+  longint capture_fall_edge = -1;
   bit end_by_fault = 0;
   bit in_burst = 0;
   int burst_kind = PHASE_IDLE;
@@ -283,6 +284,7 @@ module cluster_model
     capture_open = 0;
     capture_first_low_edge = -1;
     capture_answer_edge = -1;
+    capture_fall_edge = -1;
     restore_slice_errors = 0;
     prpg_slice_errors = 0;
     prpg_state = expected_seed;
@@ -365,6 +367,11 @@ module cluster_model
       restore_start_edge = edge_number;
       if (edge_number - 3 < quiesce_edge + run_length + 4)
         report($sformatf("first restore read at edge %0d, before Q + L + 4 = %0d", edge_number - 3, quiesce_edge + run_length + 4));
+      // R0 is Q+L+6 with P = 0, and F+3 after the edge F that lowers the last capture_req
+      if (run_patterns == 0 && edge_number - 3 != quiesce_edge + run_length + 6)
+        report($sformatf("first restore read at edge %0d with P = 0, Q + L + 6 is %0d", edge_number - 3, quiesce_edge + run_length + 6));
+      if (run_patterns > 0 && edge_number - 3 != capture_fall_edge + 3)
+        report($sformatf("first restore read at edge %0d, the last capture_req fell at edge %0d", edge_number - 3, capture_fall_edge));
     end
   endfunction
 
@@ -481,6 +488,7 @@ module cluster_model
 
       // Capture answer A, after which capture_req falls and the next pattern starts at A+1
       if (capture_answer_edge >= 0 && e == capture_answer_edge + 1) begin
+        capture_fall_edge = e;
         if (capture_req)
           report("capture_req did not fall at the edge after the one that sampled capture_ack high");
         if (captures_answered < run_patterns && capture_timeouts == 0 && !chain_se)
@@ -489,6 +497,7 @@ module cluster_model
       if (capture_open && !capture_req) begin
         capture_open = 0;
         capture_timeouts++;
+        capture_fall_edge = e;
         if (e != burst_end_edge + run_capture_timeout + 2)
           report($sformatf("capture_req fell at edge %0d with no answer, C + T + 2 is %0d", e, burst_end_edge + run_capture_timeout + 2));
       end else if (capture_open && e > capture_request_edge && capture_ack_at_edge) begin

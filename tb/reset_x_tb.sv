@@ -63,6 +63,7 @@ module reset_x_tb;
     string domains [0:PORTS-1];
     int    widths [0:PORTS-1];
     int    check_from [0:PORTS-1];
+    string not_judged [0:PORTS-1];
     int    first_known [0:PORTS-1];
     int    first_unknown [0:PORTS-1];
     int    samples [0:PORTS-1];
@@ -201,6 +202,7 @@ module reset_x_tb;
         domains[index] = domain;
         widths[index] = width;
         check_from[index] = from;
+        not_judged[index] = "";
         first_known[index] = NEVER;
         first_unknown[index] = NEVER;
         samples[index] = 0;
@@ -408,6 +410,8 @@ module reset_x_tb;
     task automatic report();
         string known_text;
         string result;
+        string unjudged_names;
+        int    judged;
 
         $display("xsim: %-17s %-8s %10s %11s %8s %8s  %s", "port", "domain", "check from", "first known", "samples",
                  "changes", "result");
@@ -419,14 +423,27 @@ module reset_x_tb;
             end
             if (first_unknown[i] != NEVER) begin
                 result = $sformatf("FAIL, unknown at cycle %0d", first_unknown[i]);
+            end else if (not_judged[i] != "") begin
+                result = {"not judged, ", not_judged[i]};
             end else if (samples[i] == 0) begin
                 result = "FAIL, never sampled";
+                errors++;
             end else begin
                 result = "ok";
             end
             $display("xsim: %-17s %-8s %10d %11s %8d %8d  %s", names[i], domains[i], check_from[i], known_text,
                      samples[i], changes[i], result);
         end
+        judged = 0;
+        unjudged_names = "";
+        for (int i = 0; i < PORTS; i++) begin
+            if (not_judged[i] == "") begin
+                judged++;
+            end else begin
+                unjudged_names = {unjudged_names, " ", names[i]};
+            end
+        end
+        $display("xsim: %0d of %0d port groups judged, not judged:%s", judged, PORTS, unjudged_names);
     endtask
 
     // Reset, idle, read ID, start a run, idle again
@@ -474,9 +491,11 @@ module reset_x_tb;
         add_port(8, "s_axi_bvalid", "axi_clk", 1, 2 * AXI_RESET_EDGES - 1);
         add_port(9, "s_axi_arready", "axi_clk", 1, 2 * AXI_RESET_EDGES - 1);
         add_port(10, "s_axi_rvalid", "axi_clk", 1, 2 * AXI_RESET_EDGES - 1);
-        // The scan outputs carry chain data, which counts only in shift, and the
-        // chains end on flops without reset. The scan shift simulation checks them.
+        // Leave the scan outputs unjudged, because they carry chain data only while
+        // dft_scan_en is high, which this bench never drives, and the chains end on
+        // flops without reset. The scan shift simulation checks them.
         add_port(11, "dft_scan_out", "scan_en", 16, RESET_CYCLES + 1);
+        not_judged[11] = "dft_scan_en held low, see the scan shift simulation";
         add_port(12, "s_axi_bresp", "bvalid", 2, 2 * AXI_RESET_EDGES - 1);
         add_port(13, "s_axi_rresp/rdata", "rvalid", 34, 2 * AXI_RESET_EDGES - 1);
 
