@@ -637,6 +637,18 @@ which is 2% of the period.  The leaf fanout is at most 8, which is Liberty's
 limit on this kit.  You check the lead on the routed database by comparing the
 arrival at each A_CLK pin with the mean arrival at the registers.
 
+Each of the 51 clock gates drives 32 to 256 registers.  The tree builder
+balances a gated branch against the ungated registers from its own estimate
+of the branch, and on the first routed base the gated registers came out
+between 0.34 ns early and 0.52 ns late against the ungated ones.  Once the
+tree is built, each gate is brought within 0.06 ns of the ungated registers'
+mean arrival.  An early gate gets delay cells in front of its clock pin, and
+a late gate's clock pin moves up its feeding chain one buffer at a time.  The
+balance is repeated after the channel split, whose buffers join the tree.
+The macro lead, the AXI balance and the port registers are trimmed against
+the same mean, with every arrival read midway between its early and late
+value, as the clock-tree check reads it.
+
 
 Timing budgets
 --------------
@@ -916,7 +928,10 @@ the same RTL at 512 gave 21,497 cells with those buffers, against 28,530 at
 which about 6,700 are tie cells that each hold one constant pin: the SRAMs'
 unused BIST and mask pins, and the reset pins of registers without a reset.
 Without them it has about 33,500 cells, and the 512 build, scaled by the same
-synthesis ratio, about 25,000.  768 therefore comes nearest the planned 31,000
+synthesis ratio, about 25,000.  The flow now shares one tie cell among up to
+8 constant pins of one value within a 40 um square, after global placement.
+On the placed database of run 14 this left 1,116 of 6,851 tie cells, and
+34,710 cells in all.  768 therefore comes nearest the planned 31,000
 cells, and it keeps the plan's full image depth of 768 flops.  ROW_BITS is 768.
 
 At 768 the placed cells take 0.712 mm2, so the core of 1,697 x 2,264 um is
@@ -1159,3 +1174,110 @@ through all 16 chains, a short four-state simulation in Icarus in which no
 control output is unknown after reset, and a check that holds the placed design
 to this floorplan (utilization, keep-outs, pin sides and east pin order, macro
 orientation, chain count and routing layers).
+
+ECO revision
+------------
+
+The 138 MHz revision is the routed and signed-off base database, changed by
+timing ECO rounds and nothing else.  Each round is a script in ``eco/`` that
+starts from the base's final database (round 1) or from the round before it.
+It may resize, add and move standard cells, and it routes again only the nets
+whose pins changed or moved.  Function, macro placement, pins, the power grid
+and the clock tree's topology stay as they are in the base.  ``make eco``
+runs every round in order and then the flow's final report and GDS for the
+variant ``eco``.
+
+The revision is timed with the base's functional constraints at a clk period
+of 7.25 ns (``CLK_PERIOD_NS``), so every port delay keeps its share of the
+period and axi_clk runs at 14.5 ns.  The setup uncertainty stays at the
+base's 0.2256 ns, which is more than 3% of 7.25 ns.
+
+Frozen items and their checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Frozen
+     - Checked by
+   * - Function
+     - sign-off's equivalence check, which proves the revision's netlist
+       against the base's final netlist with the scan chains, and the
+       ``logic`` item of its frozen check
+   * - Ports, pin shapes, pin order and outline
+     - the frozen check of sign-off (``ports``, ``pins``, ``pin_order``,
+       ``outline``)
+   * - Clock tree
+     - the frozen check of sign-off (``clock_tree``)
+   * - Macro placement and orientation
+     - ``make eco-check``
+   * - Power grid shapes
+     - ``make eco-check``, which compares every special wire of VDD and VSS
+   * - Instance budget
+     - ``make eco-check``
+
+Instance budget
+~~~~~~~~~~~~~~~
+
+All rounds together may touch at most 3% of the base's instances.  You count
+both sides with one rule: an instance counts when its LEF class is CORE or
+CORE ANTENNACELL.  Logic cells, flops, clock buffers, tie cells, repair
+buffers and antenna diodes therefore count.  Diodes count because each one
+joins a signal net and changes its load and its routing.  Fill and decap cells
+(class CORE SPACER) do not count, because they have no signal pin and the
+rounds fill the rows again around every change.  The kit has no tap cells,
+and the macros are frozen.
+
+The revision is compared with the base instance by instance, by name, and
+every touched instance counts once:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Kind
+     - Rule
+   * - added
+     - the name is not in the base
+   * - removed
+     - the name is not in the revision
+   * - resized
+     - the master differs, whether or not the cell also moved
+   * - moved
+     - the master is the same and the origin or orientation differs
+       (a change of placement status alone is no move)
+
+A cell that a round renames counts as one removed and one added.  The budget
+is 3% of the base's count, rounded down, which is 1,336 of 44,566 for the base
+of run 14.  Because the comparison is always with the base, a cell that two
+rounds touch counts once, and a cell that a later round puts back as it was
+counts no more.  Each round also stops on its own limit (``ECO_ROUND_LIMIT``,
+450 by default) before it routes.
+
+Round records
+~~~~~~~~~~~~~
+
+``make eco-signoff`` signs the last round off at 7.25 ns, runs the project's
+own checks on it, and adds its row to ``runs/eco_rounds.csv``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Column
+     - Content
+   * - round, date, commit
+     - the last round's number, the day and the checkout
+   * - setup_wns_ns, setup_tns_ns
+     - setup at the slow corner, all modes, from sign-off
+   * - hold_wns_ns, hold_tns_ns
+     - hold at the fast corner, all modes, from sign-off
+   * - added, removed, resized, moved, touched
+     - instances touched since the base, by kind and in all
+   * - budget
+     - the largest number that may be touched
+   * - equiv
+     - the result of sign-off's equivalence check
+   * - verdict
+     - the last line of the sign-off run
