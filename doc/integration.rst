@@ -1,0 +1,532 @@
+Brno-IST integration notes
+==========================
+
+Brno-IST is one flat hard block, ``brno_ist``, that the chip places once for
+each of its two processor clusters.  Its east edge abuts the cluster's
+frozen boundary, and the chip feeds it power from TopMetal2 and clocks it
+from the cluster's clock.  Two revisions are delivered with the same
+outline, pins and function: the base revision at 7.52 ns and the ECO
+revision at 7.25 ns, which is the base's routed database changed by timing
+ECO rounds.
+
+The figures below were measured on run 14, the routed base database, and are
+marked with it.  They will be measured again on the final databases.  Run 14
+is not signed off (see `Known limits and pending items`_).
+
+
+Views
+-----
+
+``make handoff`` writes the views of each revision into
+``build/handoff/<revision>/`` and lists every file with its size and SHA-256
+in ``runs/handoff_<revision>.manifest``.  A revision whose routed database or
+sign-off output is missing fails the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - File
+     - Contents
+   * - ``brno_ist.gds``
+     - the layout, with the SRAM macros' layout merged in, and without
+       metal fill
+   * - ``brno_ist.lef``
+     - the abstract: outline, signal pins, the TopMetal1 supply straps as
+       VDD and VSS pins, and Metal1 to TopMetal1 obstructed over the whole
+       outline
+   * - ``brno_ist.v``
+     - the final netlist, written from the database with the antenna
+       diodes and without filler cells or supply connections
+   * - ``brno_ist_<corner>.spef``
+     - the parasitics at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C``
+   * - ``brno_ist_<mode>_<corner>.lib``
+     - the timing model of the functional (``func``) or scan shift
+       (``shift``) mode at each corner
+   * - ``brno_ist_func.sdc``, ``brno_ist_shift.sdc``
+     - the block's constraints at the revision's clock, with every port
+       budget resolved to a number
+
+The SPEF files are the sign-off's own.  Sign-off extracts the final
+database once with the kit's OpenRCX rules and scales the capacitance by
+1.12 at the slow corner and by 0.88 at the fast one (the ``*C_UNIT`` line of
+each file).  The typical file equals the flow's own extraction, which exists
+only at that corner.  With these files your flat timing of the block repeats
+the figures that sign-off judged.  The views are written only if the
+database that sign-off extracted is byte for byte the one being delivered.
+
+The block's constraints name the register at the mean clock arrival as the
+``-reference_pin`` of every port delay, so they are read with the block's
+netlist.  Read together with the slow SPEF, the netlist and the functional
+constraints of run 14 give a worst setup slack of -0.313 ns, the figure that
+sign-off reported.  The timing models count from the clock edge at the port
+instead, as described under `Timing models`_.
+
+
+Outline and pins
+----------------
+
+The die is 1,732.5 um wide and 2,310 um tall (4:3), with its origin at the
+lower left corner.  The core spans (7.2, 11.34) to (1,723.68, 2,302.02) um.
+Every signal pin is a shape 0.72 um deep and 0.2 um wide at the die edge, on
+the layer below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 10 40
+
+   * - Edge
+     - Pins
+     - Layer
+     - Position (run 14)
+   * - East
+     - chain_so[255:0], chain_si[255:0], chain_se, capture_req,
+       capture_ack (515)
+     - Metal3
+     - y = 13.44 um (chain_so[0]) to 2,299.92 um (chain_si[255]), 4.20 to
+       4.62 um apart
+   * - North
+     - s_axi_* (106)
+     - Metal4
+     - x = 1,399.68 to 1,712.16 um, 2.88 to 3.36 um apart
+   * - West
+     - quiesce_req, quiesce_ack, core_release, fault, clk, axi_clk,
+       test_clk, rst_n, axi_rst_n (9)
+     - Metal3
+     - y = 1,305.78 to 1,385.58 um, about 10 um apart
+   * - South
+     - dft_test_mode, dft_scan_en, dft_scan_in[15:0], dft_scan_out[15:0]
+       (34)
+     - Metal4
+     - x = 1,403.04 to 1,709.28 um, 9.12 to 9.60 um apart
+
+The east edge carries the cluster's pin order from south to north:
+chain_so[i] then chain_si[i] for i = 0 to 127, then chain_se, capture_req
+and capture_ack (at y = 1,152 to 1,161 um), then i = 128 to 255.  The order
+is the pin-order file ``flow/pin_order.txt``, which lists each edge from
+south to north or from west to east.  The cluster abuts the east edge with
+no routing channel, so its pins must meet these at the same heights on
+Metal3.  The other edges are in the same file.
+
+``make handoff`` reads the abstract back and fails unless every pin stands
+on its edge in the order of that file.  The abstract obstructs Metal1 to
+TopMetal1 over the whole outline, so you cannot route across the block
+below TopMetal2.
+
+
+Power
+-----
+
+The block's supply pins are its TopMetal1 straps, which run upright over the
+core height (y = 11.12 to 2,302.24 um), 2.2 um wide.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Net
+     - Straps
+     - Centres
+   * - VDD
+     - 11
+     - x = 158.4 um and every 151.2 um up to 1,670.4 um
+   * - VSS
+     - 11
+     - x = 82.8 um and every 151.2 um up to 1,594.8 um
+
+Feed the block from your TopMetal2 straps with vias where they cross a
+TopMetal1 strap of the same net.  The block's drop was computed with your
+straps taken as horizontal, one of each net every 150 um, VDD from
+y = 75 um and VSS from y = 150 um, which gives 15 feed points on each strap.
+If your grid differs, the feed points change and the block's drop must be
+computed again.
+
+The static drop on each rail must stay within 2% of the supply (24 mV at
+1.2 V) from your supply to the cells, and the chip's and the block's drops
+add.  The block takes 0.5% (6 mV) of it, counted from the feed points, which
+leaves you 1.5% (18 mV) from your supply to the feed points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Rail
+     - Block's share
+     - Measured (run 14)
+     - Left to the chip
+   * - VDD
+     - 0.5% (6 mV)
+     - 0.16% (1.94 mV)
+     - 1.5% (18 mV)
+   * - VSS
+     - 0.5% (6 mV)
+     - 0.30% (3.57 mV)
+     - 1.5% (18 mV)
+
+The measured drop is the sign-off's static analysis under the save/restore
+workload, at 64.4 mW, at the feed points above.
+
+TopMetal2 belongs to the chip, and the block has no shape on it.  Metal fill
+and the density rules are also the chip's: the block's GDS holds no fill, and
+its own DRC run did not check density.
+
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Clock
+     - Period
+     - What you provide
+   * - clk
+     - 7.52 ns (ECO revision 7.25 ns)
+     - the cluster's clock
+   * - axi_clk
+     - twice that of clk
+     - clk divided by 2 outside the block, rising edges aligned with clk's
+   * - test_clk
+     - 40 ns (25 MHz)
+     - the scan shift clock of the block's own chains, used only with
+       dft_test_mode at 1
+
+clk and axi_clk are synchronous, and the paths between them are timed in one
+clk period.  Deliver both to their pins with the same insertion delay, since
+the block's axi_clk tree is balanced to the mean of its clk tree.
+
+The port budgets count from the mean clock arrival at the block's
+registers.  Balance your tree so that this mean lines up with the cluster's
+registers, using the mean below as the insertion delay of the block's clock
+pin.  The arrivals are measured with ``make clock-tree`` on run 14's final
+database with the sign-off parasitics of each corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 14 12 12 12 12
+
+   * - Mode
+     - Corner
+     - Clock
+     - Registers
+     - Min (ns)
+     - Mean (ns)
+     - Max (ns)
+   * - func
+     - slow
+     - clk
+     - 5,154
+     - 2.708
+     - 3.127
+     - 3.621
+   * - func
+     - slow
+     - axi_clk
+     - 105
+     - 3.115
+     - 3.129
+     - 3.146
+   * - func
+     - fast
+     - clk
+     - 5,154
+     - 1.103
+     - 1.295
+     - 1.484
+   * - func
+     - fast
+     - axi_clk
+     - 105
+     - 1.287
+     - 1.296
+     - 1.302
+   * - shift
+     - slow
+     - test_clk
+     - 5,259
+     - 3.057
+     - 3.475
+     - 3.970
+   * - shift
+     - fast
+     - test_clk
+     - 5,259
+     - 1.224
+     - 1.416
+     - 1.605
+
+The 14 SRAM macros are clocked 1.03 to 1.14 ns before the clk mean at the slow
+corner, by design, and are not registers in this table.  The typical corner
+was not measured.
+
+
+Resets
+------
+
+rst_n resets the main domain and axi_rst_n the AXI domain.  Both are active
+low, asserted asynchronously and released through the block's own two-stage
+synchronizers, so you may release them at any time.  Each must be held low
+for at least 16 clk cycles (8 axi_clk cycles) with both clocks running, and
+both may be asserted together.  The constraints bound each reset to one clk
+period from its pin to the first synchronizer stage, and check no hold on
+it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset alone
+     - Effect
+   * - rst_n
+     - Every main-domain register takes its reset value at once, a run in
+       progress is abandoned, and the main-domain outputs fall.
+       quiesce_req falling with neither core_release nor fault means that
+       the run was abandoned and the pair's chain state is undefined.  The
+       AXI side sees the reset within three axi_clk cycles and then accepts
+       no transfer until the main domain is out of reset.
+   * - axi_rst_n
+     - The AXI slave is reset within three axi_clk cycles, its ready and
+       valid outputs fall, and a transfer in progress is lost.  The register
+       file, a run in progress and the main-domain outputs are not disturbed.
+
+After either reset the AXI port accepts a transfer at most 16 axi_clk cycles
+after the release.  A transfer presented earlier waits and then completes.
+In test mode the internal resets are held inactive.  *Brno-IST interface*,
+"Resets", gives every case, including a transfer that meets a reset.
+
+
+Test
+----
+
+The block has its own 16 scan chains, separate from the cluster's chains
+that it saves and restores through the east edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Port
+     - Use
+   * - dft_test_mode
+     - static; 1 makes test_clk clock every register and the SRAM macros,
+       and holds the internal resets inactive.  0 in functional use.
+   * - dft_scan_en
+     - 1 shifts the chains and opens every clock gate through its test
+       enable.  0 in functional use.
+   * - dft_scan_in[i], dft_scan_out[i]
+     - input and output of chain i, launched and captured on test_clk
+
+Chain i runs from dft_scan_in[i] to dft_scan_out[i] and holds no inversion.
+Every chain stays in one clock domain.  The lengths below were traced in
+run 14's final netlist by ``make scan-sim``, which shifted every chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Chains
+     - Scan flops each
+     - Domain
+   * - 0, 1, 3, 5, 6, 8, 10, 11, 14
+     - 344
+     - main (clk)
+   * - 2, 4, 7, 9, 13, 15
+     - 343
+     - main (clk)
+   * - 12
+     - 105
+     - AXI (axi_clk)
+
+The 5,259 scan flops take 344 shift cycles for one load, 13.76 us at
+25 MHz.  The SRAM contents are not kept across a scan test.
+
+
+Port budgets
+------------
+
+Each interface has a fixed share of its clock's period outside the block,
+counted from the mean register arrival.  Every minimum delay is 0, every
+input is driven by a sg13g2_buf_2 and every output carries 10 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 12 18 18 18
+
+   * - Ports
+     - Dir
+     - Clock
+     - Outside the block
+     - At 7.52 ns (ns)
+     - At 7.25 ns (ns)
+   * - chain_so
+     - in
+     - clk
+     - 55%
+     - 4.136
+     - 3.988
+   * - chain_si, chain_se
+     - out
+     - clk
+     - 50%
+     - 3.760
+     - 3.625
+   * - capture_ack
+     - in
+     - clk
+     - 45%
+     - 3.384
+     - 3.263
+   * - capture_req
+     - out
+     - clk
+     - 45%
+     - 3.384
+     - 3.263
+   * - quiesce_ack
+     - in
+     - clk
+     - 45%
+     - 3.384
+     - 3.263
+   * - quiesce_req, core_release, fault
+     - out
+     - clk
+     - 45%
+     - 3.384
+     - 3.263
+   * - s_axi_* inputs and outputs
+     - in, out
+     - axi_clk
+     - 40%
+     - 6.016
+     - 5.800
+   * - dft_scan_in, dft_scan_out
+     - in, out
+     - clk
+     - 50%
+     - 3.760
+     - 3.625
+
+In the shift mode every port keeps its share of test_clk's 40 ns, and the
+scan ports get 50% (20 ns).
+
+
+Timing models
+-------------
+
+Each model was written by OpenROAD's ``write_timing_model`` from the final
+database, the sign-off parasitics of its corner and the mode's constraints
+without the driving cell, one corner to a session.  Its arcs count from the
+clock edge at the block's pin and include the insertion delay above.
+
+``make handoff`` times every model in a wrapper with the same constraints and
+compares each port's worst setup and hold slack with the flat block's.
+Without the 5% derates the models' inputs match the flat block exactly and
+their outputs within 0.054 ns, where the check allows 0.1 ns.  With the
+derates, a model input is optimistic, because the derates shorten the
+capture clock and lengthen the data path inside the block, and the model's
+scalar setup and hold values carry neither.  The outputs' arcs are cell
+delays, so the chip's derate reaches them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 33 33
+
+   * - Mode
+     - Corner
+     - Largest difference, nominal (ns)
+     - Model optimistic by, derated (ns)
+   * - func
+     - slow
+     - 0.054
+     - 0.220
+   * - func
+     - typ
+     - 0.036
+     - 0.138
+   * - func
+     - fast
+     - 0.022
+     - 0.092
+   * - shift
+     - slow
+     - 0.054
+     - 0.259
+   * - shift
+     - typ
+     - 0.036
+     - 0.159
+   * - shift
+     - fast
+     - 0.022
+     - 0.104
+
+The figures are from run 14.  Use the models for the chip's early timing,
+with these margins on the inputs, and time the block flat from its netlist
+and SPEF for sign-off.  Note also the following:
+
+- The reset inputs' one-period bound ignores clock latency, which the model
+  cannot express.  In the functional mode their model arcs are ordinary setup
+  checks, 1.1 to 2.7 ns looser than the flat bound.  In the shift mode, where
+  no register samples them, they are 0.08 to 0.29 ns looser.
+- The models list VDD and VSS as inputs without arcs.  Connect them as
+  supplies.
+- Setup and hold values are scalars, which do not vary with the input
+  transition.
+
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Base
+     - ECO
+   * - clk, axi_clk
+     - 7.52 ns, 15.04 ns
+     - 7.25 ns, 14.5 ns
+   * - Outline, pins, pin order, power grid, macro placement, function
+     - the same in both
+     - the same in both
+   * - Clock tree
+     - the base tree
+     - the same topology
+   * - Standard cells
+     - as routed
+     - at most 3% of the instances resized, added or moved
+   * - GDS, netlist, SPEF, timing models
+     - the base's
+     - the ECO revision's own
+   * - Constraints
+     - port delays at 7.52 ns
+     - the same shares of 7.25 ns, setup uncertainty kept at 0.2256 ns
+
+A chip built for the base revision takes the ECO revision without a change to
+its floorplan or grid.  Its clock, your constraints and the block's timing
+views change.
+
+
+Known limits and pending items
+------------------------------
+
+- Run 14 misses setup at the slow corner at 7.52 ns by 0.313 ns on four
+  endpoints, from the AXI write request (u_axi.req_write) into the main
+  domain's read data register (u_regs.ack_read_data).  It stands in the
+  sign-off's pending list, and an ECO round on the routed database is to
+  repair it.
+- At 7.25 ns run 14 misses setup by 0.583 ns on 12 endpoints.  The ECO
+  revision has not been built yet, so ``make handoff`` fails for it until
+  then.
+- With the sign-off parasitics, six CRC partial-sum registers (u_crc.partial)
+  on the chain_so paths are clocked up to 0.288 ns before the clk mean at the
+  slow corner, where the port budgets allow 0.15 ns (``make clock-tree``,
+  run 14).
+- Density was not checked, and the block holds no metal fill.
+- The block's 0.5% share of the static drop is not judged by a check; its
+  sign-off judges the whole 2%.
+- The insertion delay at the typical corner was not measured.
