@@ -46,7 +46,7 @@ final: sram-libs restamp stale-floorplan stale-place stale-cts stale-route
 .PHONY: route-repair
 route-repair: $(RESULTS)/5_4_repair.odb
 
-$(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_fillcell.odb flow/route_repair.tcl
+$(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_fillcell.odb flow/route_repair.tcl flow/incremental_route.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
 	cp $@ $(RESULTS)/5_route.odb
 

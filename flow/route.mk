@@ -10,9 +10,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Antenna repair after routing
-# The routed database's repair stage routes every net again, so the flow's
-# detailed route leaves antennas to that stage, where a diode that can't be
-# legalized near its gate is placed with a longer reach.
+# The routed database's repair stage routes the nets that it touched and
+# repairs antennas after that route, so the flow's detailed route leaves
+# antennas to that stage, which routes once for both.
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Fill without decap cells, which break the Metal1 rules of this kit
