@@ -12,3 +12,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 12_routed_base,2026-12-24,6e15f2f,final (signoff),-0.378,-0.506,-0.056,0,460,2065140
 13_first_repair,2026-12-24,d630b3c,final (signoff),-0.179,-0.494,-0.044,0,36311,2070602
 14_repaired_base,2026-12-24,e4e6e67,final (signoff),-0.313,-0.507,0.058,0,0,2076555
+16_incremental_repair,2026-12-24,3e3fe6f,repair stage on a copy of run 14 (signoff slack),0.054,0,0.067,0,0,
