@@ -63,6 +63,10 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/global_place.tcl
+# The placement stage erases the platform's tie settings, which the tie
+# sharing after global placement needs, so they pass under names of their own.
+export BRNO_TIELO_CELL_AND_PORT = $(TIELO_CELL_AND_PORT)
+export BRNO_TIEHI_CELL_AND_PORT = $(TIEHI_CELL_AND_PORT)
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/detail_place.tcl
 # Cells that repair drops onto the macro column must reach its east edge.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {800 200}

@@ -14,7 +14,7 @@ set tie_fanout 8
 
 # Find the tie cells of the platform
 set tie_masters {}
-foreach {variable value} {TIELO_CELL_AND_PORT 0 TIEHI_CELL_AND_PORT 1} {
+foreach {variable value} {BRNO_TIELO_CELL_AND_PORT 0 BRNO_TIEHI_CELL_AND_PORT 1} {
   if {![info exists ::env($variable)]} {
     utl::error FLW 940 "tie_share: $variable is not set"
   }
