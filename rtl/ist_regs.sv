@@ -82,7 +82,14 @@ module ist_regs (
     logic                   read_mapped;
     logic                   expected_word;
     logic [31:0]            status_value;
-    logic [31:0]            read_value;
+    logic [31:0]            register_value;
+    logic [31:0]            register_word;
+    logic [31:0]            expected_word_value;
+    logic [31:0]            signature_word_value;
+    logic                   register_selected;
+    logic                   expected_selected;
+    logic                   signature_selected;
+    logic                   read_error;
     logic [31:0]            byte_mask;
     logic                   write_enable;
     logic                   status_write;
@@ -172,36 +179,48 @@ module ist_regs (
     assign status_value = {21'h0, phase, 2'b00, status_refused_busy, status_refused_length, fault_level, run_pass, status_done, busy};
 
     always_comb begin
-        read_value = 32'h0;
+        register_value = 32'h0;
         case (read_address)
-            WORD_ID: read_value = ID_VALUE;
-            WORD_STATUS: read_value = status_value;
-            WORD_FAULT_CAUSE: read_value = {27'h0, fault_cause};
-            WORD_CHAIN_LENGTH: read_value = {21'h0, cfg_length};
-            WORD_PATTERN_COUNT: read_value = {16'h0, cfg_patterns};
-            WORD_PRPG_SEED: read_value = cfg_seed;
-            WORD_QUIESCE_TIMEOUT: read_value = {16'h0, cfg_quiesce_timeout};
-            WORD_CAPTURE_TIMEOUT: read_value = {16'h0, cfg_capture_timeout};
-            WORD_ECC_COUNT: read_value = {ecc_uncorrectable_count, ecc_corrected_count};
-            WORD_SAVED_CRC: read_value = saved_crc;
-            WORD_RESTORED_CRC: read_value = restored_crc;
-            WORD_INJECT_CTRL: read_value = {16'h0, cfg_inject_ctrl};
-            WORD_INJECT_BITS: read_value = {17'h0, cfg_inject_bits};
-            default: begin
-                if (read_expected_word) begin
-                    read_value = cfg_expected[{read_address[4:2], 5'b00000} +: 32];
-                end else if (read_signature_word) begin
-                    read_value = signature[{read_address[4:2], 5'b00000} +: 32];
-                end
-            end
+            WORD_ID: register_value = ID_VALUE;
+            WORD_STATUS: register_value = status_value;
+            WORD_FAULT_CAUSE: register_value = {27'h0, fault_cause};
+            WORD_CHAIN_LENGTH: register_value = {21'h0, cfg_length};
+            WORD_PATTERN_COUNT: register_value = {16'h0, cfg_patterns};
+            WORD_PRPG_SEED: register_value = cfg_seed;
+            WORD_QUIESCE_TIMEOUT: register_value = {16'h0, cfg_quiesce_timeout};
+            WORD_CAPTURE_TIMEOUT: register_value = {16'h0, cfg_capture_timeout};
+            WORD_ECC_COUNT: register_value = {ecc_uncorrectable_count, ecc_corrected_count};
+            WORD_SAVED_CRC: register_value = saved_crc;
+            WORD_RESTORED_CRC: register_value = restored_crc;
+            WORD_INJECT_CTRL: register_value = {16'h0, cfg_inject_ctrl};
+            WORD_INJECT_BITS: register_value = {17'h0, cfg_inject_bits};
+            default: register_value = 32'h0;
         endcase
+    end
+
+    // Sample the three word sources in the cycle after the access
+    // The read takes two steps, so that the selects of the 256-bit blocks and
+    // of the scattered registers each get a cycle of their own. The answer
+    // leaves a cycle later, still inside the three-cycle answer window.
+    always_ff @(posedge clk_main) begin
+        if (answer_delay[0]) begin
+            register_word <= register_value;
+            expected_word_value <= cfg_expected[{read_address[4:2], 5'b00000} +: 32];
+            signature_word_value <= signature[{read_address[4:2], 5'b00000} +: 32];
+            register_selected <= !read_expected_word & !read_signature_word;
+            expected_selected <= read_expected_word;
+            signature_selected <= read_signature_word;
+            read_error <= !read_mapped;
+        end
     end
 
     // Keep the payload for the answer
     always_ff @(posedge clk_main) begin
-        if (answer_delay[0]) begin
-            ack_error <= !read_mapped;
-            ack_read_data <= read_value;
+        if (answer_delay[1]) begin
+            ack_error <= read_error;
+            ack_read_data <= ({32{register_selected}} & register_word)
+                | ({32{expected_selected}} & expected_word_value)
+                | ({32{signature_selected}} & signature_word_value);
         end
     end
 
