@@ -13,3 +13,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 13_first_repair,2026-12-24,d630b3c,final (signoff),-0.179,-0.494,-0.044,0,36311,2070602
 14_repaired_base,2026-12-24,e4e6e67,final (signoff),-0.313,-0.507,0.058,0,0,2076555
 16_incremental_repair,2026-12-24,3e3fe6f,repair stage on a copy of run 14 (signoff slack),0.054,0,0.067,0,0,
+15_registered_address,2026-12-24,8bbf9bc+fb3db6f,final (signoff slack only),-0.758,,0.039,0,,
