@@ -40,14 +40,24 @@ final: sram-libs restamp stale-floorplan stale-place stale-cts stale-route
 	$(ORFS) finish
 	FLOW_VARIANT=$(FLOW_VARIANT) scripts/restamp.sh record
 
-# Repair the routed database on its extracted wires
-# The repaired database takes the place of 5_route.odb, from which the flow's
-# final stage starts.
+# Repair the routed database on its extracted wires, in two passes
+# The first pass times its new cells' nets on estimates until they are
+# routed. On the first build of this stage they then read 0.24 ns worse in
+# setup and 0.12 ns worse in hold, so a second pass repairs what the first
+# route left. The last database takes the place of 5_route.odb, from which
+# the flow's final stage starts.
 .PHONY: route-repair
-route-repair: $(RESULTS)/5_4_repair.odb
+route-repair: $(RESULTS)/5_5_repair.odb
 
-$(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_fillcell.odb flow/route_repair.tcl flow/incremental_route.tcl
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair
+REPAIR_SCRIPTS = flow/route_repair.tcl flow/incremental_route.tcl
+
+$(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_fillcell.odb $(REPAIR_SCRIPTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
+	  REPAIR_INPUT=5_3_fillcell.odb REPAIR_OUTPUT=5_4_repair.odb
+
+$(RESULTS)/5_5_repair.odb: $(RESULTS)/5_4_repair.odb $(REPAIR_SCRIPTS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_5_repair \
+	  REPAIR_INPUT=5_4_repair.odb REPAIR_OUTPUT=5_5_repair.odb
 	cp $@ $(RESULTS)/5_route.odb
 
 # Keep the built stages of a fresh checkout whose inputs are unchanged

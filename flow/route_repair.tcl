@@ -3,7 +3,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] incremental_route.tcl]
 erase_non_stage_variables route
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+set repair_input $::env(REPAIR_INPUT)
+set repair_output $::env(REPAIR_OUTPUT)
+set repair_stem [file rootname $repair_output]
+load_design $repair_input 5_1_grt.sdc
 set block [ord::get_db_block]
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -39,7 +42,7 @@ proc report_misses {when} {
 }
 
 # Read the extracted routed wires
-brno_extract_routed $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_repair_before
+brno_extract_routed $::env(RESULTS_DIR)/$repair_input $::env(RESULTS_DIR)/${repair_stem}_before
 report_misses "before repair"
 
 # Note each cell and net ahead of the repair
@@ -50,6 +53,16 @@ set note [brno_note_design $block]
 # routing notes the nets that the repair changes.
 remove_fillers
 global_route -start_incremental
+
+# Time changed nets on their placed length
+# The placement estimate goes in under the extracted wires, so that the
+# resizer times each net that it changes on its placed length. Without an
+# estimate it used wire load models (EST-0027), and a buffer that it put
+# 760 um from a macro input left a 1.07 ns transition there once routed.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/${repair_stem}_before_$corner.spef
+}
 repair_design_helper
 
 # Repair setup and hold with margins for the new wires
@@ -76,13 +89,16 @@ puts "route_repair: [llength $touched_cells] cells added, resized or moved, $rem
 puts "route_repair: [llength $touched_nets] nets touched"
 
 # Route the touched nets
+# A pass that touched nothing keeps its wires and only fills the rows again.
 set route_start [clock seconds]
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_repair_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_repair.log \
+set route_args [list -output_drc $::env(REPORTS_DIR)/${repair_stem}_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_${repair_stem}.log \
   -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-brno_incremental_route $touched_nets $route_args
+if {[llength $touched_nets]} {
+  brno_incremental_route $touched_nets $route_args
+}
 puts "route_repair: incremental route took [expr {[clock seconds] - $route_start}] s"
 
 # Fill the rows again
@@ -94,9 +110,9 @@ check_placement
 if {![design_is_routed]} {
   utl::error FLW 930 "route_repair: the repaired design has unrouted nets"
 }
-orfs_write_db $::env(RESULTS_DIR)/5_4_repair.odb
+orfs_write_db $::env(RESULTS_DIR)/$repair_output
 
 # Time the written database on a fresh extraction
-brno_extract_routed $::env(RESULTS_DIR)/5_4_repair.odb $::env(RESULTS_DIR)/5_4_repair_after
+brno_extract_routed $::env(RESULTS_DIR)/$repair_output $::env(RESULTS_DIR)/${repair_stem}_after
 report_misses "after repair"
 puts "route_repair: stage took [expr {[clock seconds] - $stage_start}] s"

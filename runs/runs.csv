@@ -14,3 +14,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 14_repaired_base,2026-12-24,e4e6e67,final (signoff),-0.313,-0.507,0.058,0,0,2076555
 16_incremental_repair,2026-12-24,3e3fe6f,repair stage on a copy of run 14 (signoff slack),0.054,0,0.067,0,0,
 15_registered_address,2026-12-24,8bbf9bc+fb3db6f,final (signoff slack only),-0.758,,0.039,0,,
+17_clean_base,2026-12-25,c2b189d,final (signoff),-0.182,-0.336,-0.047,0,0,762754
