@@ -11,87 +11,76 @@ OpenROAD-flow-scripts: the base revision at 133 MHz (7.52 ns), and later a
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the routed database of run 14 at the 52% outline: the
-column of twelve data macros on the west edge with its six pin channels, the
-two check macros at the ends of the east region, the TopMetal1 straps and the
+The picture shows the final database of run 17 (commit c2b189d): the column
+of twelve data macros on the west edge with its six pin channels, the two
+check macros at the ends of the east region, the TopMetal1 straps and the
 Metal5 wires that carry each channel's data east.  `doc/congestion.png` is
-the global route usage of run 12, whose placement and route were alike.
+still the global route usage of run 12.
 
 ## Status
 
-The design is not signed off.  The whole `signoff run signoff/brno_ist.toml`
-of the routed base (run 14, built from commit e4e6e67) passed 26 checks,
-drc, lvs, routing, electrical, antenna and ir among them,
-and left one item open: setup at the slow corner misses by 0.313 ns on four
-endpoints of one AXI-to-main path.  That miss stands in `signoff/pending`
-with its figure.  The run printed SIGNOFF FAIL only because the pending rows
-of run 12 for hold, slew, capacitance and NW.b1 had nothing left under them;
-they are removed, so the next run of this database reads SIGNOFF OPEN.  The
-block is one flat level, so its timing is already flat and no level above
-it is timed here.
+Neither revision is signed off, and the netlist is not frozen.  Run 17 is one
+`make signoff` on a clean clone of commit c2b189d with an empty build folder
+(143 min).  The sign-off command passed 26 checks, drc, lvs, ir, equiv,
+routing and antenna among them, and failed slack and electrical.  The
+command's failure stopped `make` before the project's own checks, which were
+not run on that database.  Every miss stands in `signoff/pending` with its
+figure and cause.  The 138 MHz revision exists only as a trial: ECO round 1
+on run 17's database, which is not signed off.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Base, 7.52 ns (run 17) | ECO round 1, 7.25 ns (run 17) |
 |---|---|---|---|
-| Setup at 7.52 ns, slow corner | 0 | -0.313 ns, 4 endpoints, u_axi.req_write to u_regs.ack_read_data | signoff, run 14 |
-| Hold, every corner and mode | 0 | met, worst +0.058 ns | signoff, run 14 |
-| Setup at 7.25 ns, routed base | 0 after the ECO | -0.583 ns, 12 endpoints, -2.386 ns in all | signoff slack at 7.25 ns, run 14 |
-| Full save at L = 768 | at most 784 cycles | 771 | signoff bench, run 14 |
-| Full restore at L = 768 | at most 784 cycles | 775 | signoff bench, run 14 |
-| Restore read to chain_si pin | at most 5 cycles | 5 | signoff bench, run 14 |
-| Cells | about 31,000 (at most 62,000) | 33,978 synthesized; 44,566 standard cells in the final database | signoff size, run 14 |
-| Utilization | 52% on the final database | 52.8% (816,689 um2 of cells, 1,259,870 um2 of macros) | check-final, run 14 |
-| Outline | 4:3, long edge east | 1,732.5 x 2,310 um die | flow/config.mk |
-| Global route overflow | 0 | 0 | run 14 |
-| Detailed route and routing rules | clean | 0 violations, signoff routing passed | run 14 |
-| Slew, capacitance, fanout | Liberty's limits | met at every corner | signoff electrical, run 14 |
-| Macro clock lead | about 1.1 ns at the slow corner | 1.04 to 1.11 ns | clock-tree, run 14 |
-| axi_clk tree against clk | balanced | 0.05 ns after the clk mean | clock-tree, run 14 |
-| Port registers | within 2% of the period of the mean | within 0.14 ns | clock-tree, run 14 |
-| Power (workload) | | 64.4 mW | signoff power, run 14 |
-| Static IR drop | 2% per rail | VDD 0.16%, VSS 0.30% | signoff ir, run 14 |
-| LVS | clean | clean (macros as black boxes) | signoff lvs, run 14 |
-| DRC | clean | 0 markers (density not checked by the run) | signoff drc, run 14 |
-| Line and branch coverage | 90% | 100% and 100% | signoff coverage, run 14 |
+| Setup, slow corner | 0 | -0.182 ns, 4 endpoints (u_sequencer.slice_bank[1] into u_memory.g_check[1].write_data) | -0.217 ns, 2 endpoints, same path |
+| Hold, every corner and mode | 0 | -0.047 ns, 1 scan input (u_memory.g_channel[5].write_copy/SCD) | +0.050 ns |
+| Slew, capacitance, fanout | Liberty's limits | 3 SRAM A_DIN[29] pins at 1.07 ns (limit 0.595), one A_DOUT at 70.2 fF (limit 64) | the base's, unchanged |
+| Full save / restore at L = 768 | at most 784 cycles | 771 / 775 | 771 / 775 |
+| Restore read to chain_si pin | at most 5 cycles | 5 | 5 |
+| Cells | about 31,000 (at most 62,000) | 33,978 synthesized; 37,346 instances placed | 40 of 1,120 allowed instances touched |
+| Die | 4:3, 1,732.5 x 2,310 um | 4,002,075 um2 (goal passed) | unchanged ([frozen] passed) |
+| Utilization | 52% | 51.4% (762,754 um2 of cells) | 51.4% |
+| Power (workload) | | 64.4 mW | 66.8 mW |
+| Static IR drop | 2% per rail | 0.26% (3.1 mV) | not changed by the round |
+| DRC, LVS, antenna, routing | clean | clean | clean |
+| Equivalence | proved | passed | passed against the base netlist |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% / 100%; passed (also with --seed 2) | passed |
 
-The figures come from the whole sign-off run of run 14, recorded in
-`runs/signoff.csv`, and from the run records `runs/13_first_repair.rst` and
-`runs/14_repaired_base.rst`.  The clock figures are from `make clock-tree`
-on the final database with placement parasitics.
-
-The RTL is frozen at commit 6e15f2f, at the 52% outline that run 12
-measured; an RTL change from here needs a reason from a report, a review or
-a failing test.  The rebuilds since then changed only the flow.
+The figures come from `runs/signoff.csv` (rows `brno_ist` and
+`brno_ist_eco`) and `runs/17_clean_base.rst`.
 
 What is closed: the specification and interface (doc/), the review table,
-the reference model, the RTL of every unit with all 14 macros, the testbench
-(11 runs, 100% line and branch coverage, the mutant check passing), the
-constraints of both modes, scan in 16 chains, the floorplan with its rows
-clear of the macros, pins, grid, placement, the clock tree with the macro
-lead, the balanced AXI tree and trimmed port registers, global and detailed
-routing with no overflow and no violation, the repair stage of the routed
-database (`flow/route_repair.tcl`), and these project checks, which
-`make signoff` runs after the sign-off command: `check-final` (floorplan,
-pins, layers, grid, routed layers, lead), `clock-tree`, `scan-sim` (all 16
-chains of the final netlist), `xsim` and `xsim-netlist` (no control output
-unknown after reset).  All of them passed on run 14, and each was seen to
-fail on a case in tests/cases.
+the reference model, the RTL with all 14 macros (the AXI request address is
+registered and the register file reads in two steps, which cleared the
+path that failed runs 14 and 15), the testbench (16 runs, 100% line and
+branch coverage, both mutant draws passing, three survivors proved unseen by
+`make prove-mutants`), the constraints of both modes, scan in 16 chains,
+floorplan, pins, grid, shared tie cells (6,971 to 1,105), the clock tree with
+the macro lead (1.08 to 1.18 ns) and balanced gated branches, routing, the
+repair stage that routes only the nets it touched (run 16), the flow's
+extraction scaled to sign-off's (`make correlate`, within 16 ps), the ECO
+round stage with its sign-off variant and frozen-layout check
+(`make eco`, `make eco-check`), the hand-off views (`make handoff`) and the
+integration notes (doc/integration.rst).
 
 What is open, each in `signoff/pending` or listed here:
 
-- Setup at 7.52 ns: the AXI write request fans out to the 32 bits of the
-  main domain's read data register through a chain of sg13g2_buf_1 and a
-  sg13g2_nand4_1 that drives 75 fF.  The routed repair met it at +0.069 ns
-  on its own extraction, and the new route of every net lost it again
-  (-0.313 ns in sign-off).  The next step is an ECO round on the routed
-  database that repairs this path without routing every net again.
-- The ECO and the 138 MHz revision; at 7.25 ns the routed base misses setup
-  by 0.583 ns on 12 endpoints, led by the same AXI paths.
-- The router can't read this kit's routed wires back (DRT-1010), so every
-  repair routes all nets again from their guides, which moves slack by up
-  to a few tenths of a nanosecond on long nets.
-- The repair stage scales its extraction by 1.11 and 0.89 at the slow and
-  fast corners to follow sign-off; the factors are the documented spread of
-  the sign-off's corners, not measured against its own extraction.
+- The base's setup, hold and four SRAM pin misses of run 17.  The routed
+  repair met them on its own extraction and timed its new nets on wire load
+  models (EST-0027), so they moved once routed.  The stage now estimates
+  those nets on their placed length and runs in two passes; a second pass on
+  a copy of run 17 met hold and left setup at -0.157 ns on the slice_bank
+  path, which needs more than the stage's footprint-matched sizing.  Neither
+  change has been through sign-off.
+- Netlist freeze of the base, the 138 MHz revision on a signed-off base, the
+  release run and release 1.0.
+- `make signoff` builds and signs off only the base; the ECO revision and the
+  hand-off views have their own targets and are not yet part of it.
+- The tree's 5% derates cost about 0.22 ns on each path whose clocks part at
+  the root buffer (`scripts/clock_cost.tcl`, run 15); the insertion delay
+  (3.2 ns at the slow corner) was not shortened.
+- Three mutant survivors have neither a test nor a proof: the main reset
+  synchronizer's first stage stuck at 1 and `read_valid` never reset
+  (`--seed 2`), and the inverted clock of unpack word 7's clock gate (default
+  draw).  Both draws pass their bars.
 
 Stages of the flow are kept across a fresh checkout when the content of their
 inputs is unchanged (`scripts/restamp.sh`); any change of content makes the
@@ -107,13 +96,17 @@ Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off checks of the sources (lock, design, bench, coverage, mutants), the four-state reset simulation, the ROW_BITS = 512 bench, the model's self-checks, the flow through placement with its gates, `signoff run --early` on the placed database and the floorplan check |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, each from the stage whose inputs changed; `make route` ends with the repair stage of the routed database (`flow/route_repair.tcl`) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, each from the stage whose inputs changed; `make route` ends with the repair stage of the routed database in two passes (`flow/route_repair.tcl`) |
 | `make signoff` | builds the GDS, runs `signoff run signoff/brno_ist.toml --record` and the project's own checks of the final database (outside CI) |
 | `make check-final`, `make clock-tree`, `make scan-sim`, `make xsim`, `make xsim-netlist` | the project's own checks, each on the final database by default |
 | `make congestion-map` | draws doc/congestion.png from a global route of the clock tree database |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make paths` | the worst paths of the placed database |
 | `make picture` | draws doc/layout.png |
+| `make eco`, `make eco-check`, `make eco-signoff` | the 138 MHz revision by ECO rounds from the base's final database, its frozen-layout and budget check, and its sign-off |
+| `make handoff` | the views of each revision (GDS, LEF, netlist, SPEF and Liberty at three corners, SDC of both modes) with a manifest in runs/ |
+| `make correlate` | the flow's slack against sign-off's at sign-off's worst 20 setup and hold endpoints |
+| `make prove-mutants` | the proofs that three sequencer mutants can't be seen |
 | `python3 model/make_cases.py` | writes the reference cases in tests/cases |
 
 The block is one flat level, so its timing is already flat: there is no
@@ -123,7 +116,8 @@ hierarchy to time across.
 
 | Folder | Contents |
 |---|---|
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration notes |
+| eco/ | the ECO rounds of the 138 MHz revision |
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | the self-checking testbench |
 | model/ | the Python reference model and its case generator |
