@@ -49,7 +49,7 @@ final: sram-libs restamp stale-floorplan stale-place stale-cts stale-route
 .PHONY: route-repair
 route-repair: $(RESULTS)/5_5_repair.odb
 
-REPAIR_SCRIPTS = flow/route_repair.tcl flow/incremental_route.tcl
+REPAIR_SCRIPTS = flow/route_repair.tcl flow/incremental_route.tcl flow/macro_outputs.tcl
 
 $(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_fillcell.odb $(REPAIR_SCRIPTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
@@ -91,7 +91,7 @@ PLACE_INPUTS = flow/global_place.tcl $(wildcard flow/scan_stitch.tcl) flow/tie_s
 DETAIL_PLACE_INPUTS = flow/detail_place.tcl
 ROUTE_INPUTS = flow/route.mk flow/grt_pre.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_branches.tcl flow/clock_fanout.tcl \
-  flow/fence_join.tcl flow/channel_split.tcl flow/port_clocks.tcl flow/gate_balance.tcl flow/brno_ist_func.sdc
+  flow/fence_join.tcl flow/channel_split.tcl flow/port_clocks.tcl flow/gate_balance.tcl flow/macro_outputs.tcl flow/brno_ist_func.sdc
 
 .PHONY: stale-floorplan stale-place stale-cts stale-route
 stale-floorplan: $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb $(RESULTS)/2_3_floorplan_tapcell.odb

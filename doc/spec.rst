@@ -71,7 +71,10 @@ end of the table.
      - clk
      - 1
      - start check, latched run settings, the run's state machine, the shift
-       counter, the timeouts, both four-phase handshakes and the check
+       counter, the timeouts, both four-phase handshakes and the check, and
+       registered copies of the selects that reach wide data: a pair of row
+       selects for each 64-bit word of the row and a pair of fold selects for
+       each chain group of the CRC
    * - chain_port
      - clk
      - 1
@@ -83,7 +86,8 @@ end of the table.
      - CRC-32 over 256 bits a cycle, as four registered 32-bit partial sums
        (one per chain group of 64) and the 32-bit state, fed from the chain_so
        port register in a save and from the chain_si port register in a
-       restore
+       restore; each chain group's 64 bits are selected by that group's copy
+       of save_valid and restore_valid
    * - misr
      - clk
      - 1
@@ -100,7 +104,8 @@ end of the table.
      - clk
      - 1
      - two 256-bit slice registers (one at ROW_BITS = 512), which form a row
-       with the slice in the chain_so port register
+       with the slice in the chain_so port register; each 64-bit word of the
+       row is selected by its own copy of the row selects
    * - secded_encode
      - clk
      - 12 (8)
@@ -153,6 +158,16 @@ end of the table.
 The clock gates enable the pack, write, read and corrected-row registers once
 in three cycles, and the MISR and the CRC registers only in the cycles in
 which they compact.
+
+The select copies exist for timing alone.  As single registers, slice_bank
+and save_valid reached their 768 and 256 loads through five levels of buffers
+spread across the die, and those were the longest paths of the routed base
+(run 17: -0.182 ns at 7.52 ns).  A row select copy is slice_bank of the
+word's place (from the port register) or the OR of the later places (from
+the pack registers), registered one edge ahead from the bank count, and a
+fold select copy is save_valid or restore_valid registered from the same
+source.  On every edge each copy equals the signal that it replaces, so the
+function at the ports is unchanged.
 
 
 Save memory and pipeline

@@ -47,6 +47,14 @@ detailed_placement
 source $::env(BRNO_FUNC_SDC)
 estimate_parasitics -placement
 
+# Buffer macro outputs that drive far
+# Their read registers now stand where they will be routed, and the resizer
+# leaves a net that a macro drives alone.
+source [file join [file dirname [info script]] macro_outputs.tcl]
+brno_buffer_macro_outputs 150 sg13g2_buf_4 mout_cts
+detailed_placement
+estimate_parasitics -placement
+
 # Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement

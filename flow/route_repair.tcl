@@ -72,6 +72,10 @@ set ::env(SETUP_SLACK_MARGIN) 0.05
 set ::env(HOLD_SLACK_MARGIN) 0.08
 repair_timing_helper
 
+# Buffer macro outputs that the repair left driving far
+source [file join [file dirname [info script]] macro_outputs.tcl]
+brno_buffer_macro_outputs 150 sg13g2_buf_4 mout_[file tail $repair_stem]
+
 # Legalize the new and resized cells around the unchanged ones
 set locked [brno_lock_unchanged $block $note]
 detailed_placement {*}$::env(BRNO_DETAIL_PLACEMENT_ARGS)

@@ -10,8 +10,9 @@ SIGNOFF_CHECKS = check-final clock-tree scan-sim xsim xsim-netlist prove-mutants
 .PHONY: signoff signoff-run signoff-checks
 
 # Build the GDS, then run the sign-off command and the project's own checks
+# The own checks run even when the command fails, and make then fails.
 signoff: final
-	$(MAKE) --no-print-directory signoff-run signoff-checks
+	$(MAKE) --no-print-directory -k signoff-run signoff-checks
 
 # Run the sign-off command on the built block
 signoff-run:

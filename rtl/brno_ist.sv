@@ -103,6 +103,10 @@ module brno_ist #(
     logic                 inject_hit;
     logic                 restore_valid;
     logic                 restore_last;
+    logic [WORDS-1:0]     row_from_port;
+    logic [WORDS-1:0]     row_from_pack;
+    logic [3:0]           fold_save;
+    logic [3:0]           fold_restore;
     logic                 read_issue;
     logic [7:0]           read_row;
     logic                 inject_enable_a;
@@ -272,6 +276,10 @@ module brno_ist #(
         .inject_hit              (inject_hit),
         .restore_valid           (restore_valid),
         .restore_last            (restore_last),
+        .row_from_port           (row_from_port),
+        .row_from_pack           (row_from_pack),
+        .fold_save               (fold_save),
+        .fold_restore            (fold_restore),
         .read_issue              (read_issue),
         .read_row                (read_row),
         .inject_enable_a         (inject_enable_a),
@@ -332,6 +340,8 @@ module brno_ist #(
         .restore_valid (restore_valid),
         .restore_last  (restore_last),
         .restore_slice (launched_slice),
+        .fold_save     (fold_save),
+        .fold_restore  (fold_restore),
         .saved_crc     (saved_crc),
         .restored_crc  (restored_crc)
     );
@@ -340,12 +350,14 @@ module brno_ist #(
     gearbox_pack #(
         .ROW_BITS (ROW_BITS)
     ) u_pack (
-        .clk         (clk_main),
-        .scan_enable (dft_scan_en),
-        .slice       (sampled_slice),
-        .slice_valid (save_valid),
-        .slice_bank  (slice_bank),
-        .row         (save_row)
+        .clk           (clk_main),
+        .scan_enable   (dft_scan_en),
+        .slice         (sampled_slice),
+        .slice_valid   (save_valid),
+        .slice_bank    (slice_bank),
+        .row_from_port (row_from_port),
+        .row_from_pack (row_from_pack),
+        .row           (save_row)
     );
 
     save_memory #(

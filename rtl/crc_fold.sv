@@ -11,6 +11,8 @@ module crc_fold (
     input  logic         restore_valid,
     input  logic         restore_last,
     input  logic [255:0] restore_slice,
+    input  logic [3:0]   fold_save,
+    input  logic [3:0]   fold_restore,
     output logic [31:0]  saved_crc,
     output logic [31:0]  restored_crc
 );
@@ -77,7 +79,12 @@ module crc_fold (
     logic              state_clock;
 
     // Pick the slice being folded
-    assign slice = (save_slice & {256{save_valid}}) | (restore_slice & {256{restore_valid}});
+    // fold_save[g] and fold_restore[g] are copies of save_valid and restore_valid,
+    // one pair for each chain group.
+    for (genvar g = 0; g < 4; g++) begin : g_select
+        assign slice[64*g +: 64] = (save_slice[64*g +: 64] & {64{fold_save[g]}})
+                                 | (restore_slice[64*g +: 64] & {64{fold_restore[g]}});
+    end
 
     // Sum each chain group into its own register
     for (genvar g = 0; g < 4; g++) begin : g_group

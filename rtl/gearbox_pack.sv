@@ -8,6 +8,8 @@ module gearbox_pack #(
     input  logic [255:0]                slice,
     input  logic                        slice_valid,
     input  logic [ROW_BITS/256-1:0]     slice_bank,
+    input  logic [ROW_BITS/64-1:0]      row_from_port,
+    input  logic [ROW_BITS/64-1:0]      row_from_pack,
     output logic [ROW_BITS-1:0]         row
 );
 
@@ -38,19 +40,20 @@ module gearbox_pack #(
 
     // Assemble the row around the slice in the port register
     // The bank of that slice is its place in the row. Earlier places come from the pack
-    // registers and later ones are zero, which fills a partial last row.
+    // registers and later ones are zero, which fills a partial last row. Each 64-bit
+    // word has its own copy of the two selects: row_from_port[w] is slice_bank of the
+    // word's place, and row_from_pack[w] is set while a later place is in the port
+    // register.
     for (genvar k = 0; k < SLICES; k++) begin : g_place
-        logic from_port;
+        for (genvar g = 0; g < 4; g++) begin : g_word
+            localparam int W = 4 * k + g;
 
-        assign from_port = slice_bank[k];
-
-        if (k < SLICES - 1) begin : g_held
-            logic from_pack;
-
-            assign from_pack = |slice_bank[SLICES-1:k+1];
-            assign row[256*k +: 256] = (slice & {256{from_port}}) | (pack[k] & {256{from_pack}});
-        end else begin : g_last
-            assign row[256*k +: 256] = slice & {256{from_port}};
+            if (k < SLICES - 1) begin : g_held
+                assign row[64*W +: 64] = (slice[64*g +: 64] & {64{row_from_port[W]}})
+                                       | (pack[k][64*g +: 64] & {64{row_from_pack[W]}});
+            end else begin : g_last
+                assign row[64*W +: 64] = slice[64*g +: 64] & {64{row_from_port[W]}};
+            end
         end
     end
 

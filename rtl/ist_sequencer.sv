@@ -56,6 +56,11 @@ module ist_sequencer #(
     output logic                      restore_valid,
     output logic                      restore_last,
 
+    output logic [ROW_BITS/64-1:0]    row_from_port,
+    output logic [ROW_BITS/64-1:0]    row_from_pack,
+    output logic [3:0]                fold_save,
+    output logic [3:0]                fold_restore,
+
     output logic                      read_issue,
     output logic [7:0]                read_row,
 
@@ -424,6 +429,41 @@ module ist_sequencer #(
             slice_bank <= count_bank;
             slice_row <= count_row;
             inject_hit <= (inject_enable_a || inject_enable_b) && (count_row == inject_row);
+        end
+    end
+
+    // Copy the row and fold selects next to their loads
+    // slice_bank selects each word of the row between the chain_so port
+    // register and the pack registers, and save_valid and restore_valid select
+    // the slice that the CRC folds. As single registers they reached their 256
+    // to 768 loads through five levels of buffers across the die. Each word of
+    // the row gets its own pair of selects, decoded one edge ahead from the bank
+    // count, and each chain group of the fold its own pair of valid bits. They
+    // equal the decode of slice_bank and the two valid bits on every edge. The
+    // keep attribute stops synthesis from merging the copies.
+    for (genvar w = 0; w < WORDS; w++) begin : g_row_select
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                row_from_port[w] <= (w / 4 == 0);
+                row_from_pack[w] <= 1'b0;
+            end else begin
+                row_from_port[w] <= count_bank[w / 4];
+                row_from_pack[w] <= |(count_bank >> (w / 4 + 1));
+            end
+        end
+    end
+
+    for (genvar g = 0; g < 4; g++) begin : g_fold_select
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                fold_save[g] <= 1'b0;
+                fold_restore[g] <= 1'b0;
+            end else begin
+                fold_save[g] <= launched_save;
+                fold_restore[g] <= pipe_active[3];
+            end
         end
     end
 

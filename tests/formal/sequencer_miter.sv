@@ -50,6 +50,10 @@ module sequencer_miter #(
         logic        inject_hit;
         logic        restore_valid;
         logic        restore_last;
+        logic [11:0] row_from_port;
+        logic [11:0] row_from_pack;
+        logic [3:0]  fold_save;
+        logic [3:0]  fold_restore;
         logic        read_issue;
         logic [7:0]  read_row;
         logic        inject_enable_a;
@@ -113,6 +117,10 @@ module sequencer_miter #(
         .inject_hit              (gold.inject_hit),
         .restore_valid           (gold.restore_valid),
         .restore_last            (gold.restore_last),
+        .row_from_port           (gold.row_from_port),
+        .row_from_pack           (gold.row_from_pack),
+        .fold_save               (gold.fold_save),
+        .fold_restore            (gold.fold_restore),
         .read_issue              (gold.read_issue),
         .read_row                (gold.read_row),
         .inject_enable_a         (gold.inject_enable_a),
@@ -169,6 +177,10 @@ module sequencer_miter #(
         .inject_hit              (mutant.inject_hit),
         .restore_valid           (mutant.restore_valid),
         .restore_last            (mutant.restore_last),
+        .row_from_port           (mutant.row_from_port),
+        .row_from_pack           (mutant.row_from_pack),
+        .fold_save               (mutant.fold_save),
+        .fold_restore            (mutant.fold_restore),
         .read_issue              (mutant.read_issue),
         .read_row                (mutant.read_row),
         .inject_enable_a         (mutant.inject_enable_a),
@@ -198,7 +210,8 @@ module sequencer_miter #(
     );
 
     // Compare the row, bank and last flags only where their users read them
-    // The save memory, the pack gearbox and the CRC take them only with save_valid,
+    // The save memory, the pack gearbox and the CRC take them (and the row select
+    // copies) only with save_valid,
     // the macro address only with read_issue, and the chain port the unpack slot
     // only at a launch with restore_select. Every other output counts in every cycle.
     always_comb begin
@@ -207,6 +220,8 @@ module sequencer_miter #(
             if (!gold.save_valid) begin
                 used_mask.slice_last = 1'b0;
                 used_mask.slice_bank = '0;
+                used_mask.row_from_port = '0;
+                used_mask.row_from_pack = '0;
                 used_mask.slice_row = '0;
                 used_mask.inject_hit = 1'b0;
             end
