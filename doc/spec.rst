@@ -72,9 +72,10 @@ end of the table.
      - 1
      - start check, latched run settings, the run's state machine, the shift
        counter, the timeouts, both four-phase handshakes and the check, and
-       registered copies of the selects that reach wide data: a pair of row
-       selects for each 64-bit word of the row and a pair of fold selects for
-       each chain group of the CRC
+       registered copies of the selects that reach wide data: a port select
+       for each 64-bit word of the row, a pack select for each word that has
+       a pack register, and a pair of fold selects for each chain group of
+       the CRC
    * - chain_port
      - clk
      - 1
@@ -159,15 +160,19 @@ The clock gates enable the pack, write, read and corrected-row registers once
 in three cycles, and the MISR and the CRC registers only in the cycles in
 which they compact.
 
-The select copies exist for timing alone.  As single registers, slice_bank
-and save_valid reached their 768 and 256 loads through five levels of buffers
-spread across the die, and those were the longest paths of the routed base
-(run 17: -0.182 ns at 7.52 ns).  A row select copy is slice_bank of the
-word's place (from the port register) or the OR of the later places (from
-the pack registers), registered one edge ahead from the bank count, and a
-fold select copy is save_valid or restore_valid registered from the same
+The select copies exist for timing alone.  As single registers, slice_bank,
+save_valid and restore_valid reached their 768, 256 and 256 loads through
+five levels of buffers spread across the die, and the first two gave the
+longest paths of the routed base (run 17, "Base from a clean checkout, and
+ECO round 1": -0.182 ns at 7.52 ns).  Each word of the row has a port select
+copy, the bit of slice_bank for the word's place, and each word with a pack
+register has a pack select copy, the OR of the later places.  Both are
+registered one edge ahead from the bank count.  Each chain group of the CRC
+fold has a copy of save_valid and of restore_valid, registered from the same
 source.  On every edge each copy equals the signal that it replaces, so the
-function at the ports is unchanged.
+function at the ports is unchanged.  The originals remain for the clock gate
+enables and the save memory's write, and every copy and original carries the
+keep attribute, so that synthesis merges none of them.
 
 
 Save memory and pipeline

@@ -104,7 +104,7 @@ module brno_ist #(
     logic                 restore_valid;
     logic                 restore_last;
     logic [WORDS-1:0]     row_from_port;
-    logic [WORDS-1:0]     row_from_pack;
+    logic [WORDS-5:0]     row_from_pack;
     logic [3:0]           fold_save;
     logic [3:0]           fold_restore;
     logic                 read_issue;
@@ -354,7 +354,7 @@ module brno_ist #(
         .scan_enable   (dft_scan_en),
         .slice         (sampled_slice),
         .slice_valid   (save_valid),
-        .slice_bank    (slice_bank),
+        .slice_bank    (slice_bank[SLICES-2:0]),
         .row_from_port (row_from_port),
         .row_from_pack (row_from_pack),
         .row           (save_row)

@@ -7,9 +7,9 @@ module gearbox_pack #(
     input  logic                        scan_enable,
     input  logic [255:0]                slice,
     input  logic                        slice_valid,
-    input  logic [ROW_BITS/256-1:0]     slice_bank,
+    input  logic [ROW_BITS/256-2:0]     slice_bank,
     input  logic [ROW_BITS/64-1:0]      row_from_port,
-    input  logic [ROW_BITS/64-1:0]      row_from_pack,
+    input  logic [ROW_BITS/64-5:0]      row_from_pack,
     output logic [ROW_BITS-1:0]         row
 );
 
@@ -41,9 +41,9 @@ module gearbox_pack #(
     // Assemble the row around the slice in the port register
     // The bank of that slice is its place in the row. Earlier places come from the pack
     // registers and later ones are zero, which fills a partial last row. Each 64-bit
-    // word has its own copy of the two selects: row_from_port[w] is slice_bank of the
+    // word has its own copy of the selects: row_from_port[w] is slice_bank of the
     // word's place, and row_from_pack[w] is set while a later place is in the port
-    // register.
+    // register. The last place has no pack register and no pack select.
     for (genvar k = 0; k < SLICES; k++) begin : g_place
         for (genvar g = 0; g < 4; g++) begin : g_word
             localparam int W = 4 * k + g;

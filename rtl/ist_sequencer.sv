@@ -57,7 +57,7 @@ module ist_sequencer #(
     output logic                      restore_last,
 
     output logic [ROW_BITS/64-1:0]    row_from_port,
-    output logic [ROW_BITS/64-1:0]    row_from_pack,
+    output logic [ROW_BITS/64-5:0]    row_from_pack,
     output logic [3:0]                fold_save,
     output logic [3:0]                fold_restore,
 
@@ -409,24 +409,18 @@ module ist_sequencer #(
             chain_se <= 1'b0;
             launched_save <= 1'b0;
             launched_response <= 1'b0;
-            restore_valid <= 1'b0;
             restore_last <= 1'b0;
-            save_valid <= 1'b0;
             misr_valid <= 1'b0;
             slice_last <= 1'b0;
-            slice_bank <= SLICES'(1);
             slice_row <= 8'h00;
             inject_hit <= 1'b0;
         end else begin
             chain_se <= launch;
             launched_save <= launch_save;
             launched_response <= launch_response;
-            restore_valid <= pipe_active[3];
             restore_last <= pipe_active[3] && pipe_last[3];
-            save_valid <= launched_save;
             misr_valid <= launched_response;
             slice_last <= count_last;
-            slice_bank <= count_bank;
             slice_row <= count_row;
             inject_hit <= (inject_enable_a || inject_enable_b) && (count_row == inject_row);
         end
@@ -437,18 +431,41 @@ module ist_sequencer #(
     // register and the pack registers, and save_valid and restore_valid select
     // the slice that the CRC folds. As single registers they reached their 256
     // to 768 loads through five levels of buffers across the die. Each word of
-    // the row gets its own pair of selects, decoded one edge ahead from the bank
-    // count, and each chain group of the fold its own pair of valid bits. They
-    // equal the decode of slice_bank and the two valid bits on every edge. The
-    // keep attribute stops synthesis from merging the copies.
+    // the row gets its own port select, and each word that has a pack register
+    // its own pack select, decoded one edge ahead from the bank count. Each chain
+    // group of the fold gets its own pair of valid bits. The originals stay for
+    // the clock gate enables and the save memory's write. The keep attribute
+    // stops synthesis from merging the copies with each other or the originals.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            save_valid <= 1'b0;
+            restore_valid <= 1'b0;
+            slice_bank <= SLICES'(1);
+        end else begin
+            save_valid <= launched_save;
+            restore_valid <= pipe_active[3];
+            slice_bank <= count_bank;
+        end
+    end
+
     for (genvar w = 0; w < WORDS; w++) begin : g_row_select
         (* keep *)
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 row_from_port[w] <= (w / 4 == 0);
-                row_from_pack[w] <= 1'b0;
             end else begin
                 row_from_port[w] <= count_bank[w / 4];
+            end
+        end
+    end
+
+    for (genvar w = 0; w < WORDS - 4; w++) begin : g_pack_select
+        (* keep *)
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                row_from_pack[w] <= 1'b0;
+            end else begin
                 row_from_pack[w] <= |(count_bank >> (w / 4 + 1));
             end
         end

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Sequencer mutant proof"""
+"""Mutant proof against a miter of the sequencer or of the restore path"""
 
 import argparse
 import json
+import os
 import pathlib
 import shutil
 import subprocess
@@ -10,11 +11,44 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 FORMAL = ROOT / "tests" / "formal"
+RTL = ROOT / "rtl"
+
+# Files of each miter, the modules that it takes as mutant copies, and the instance of each
+MITERS = {
+    "sequencer": {
+        "top": "sequencer_miter",
+        "files": [FORMAL / "clock_gate_open.sv", RTL / "secded_encode.sv", RTL / "secded_decode.sv",
+                  RTL / "gearbox_unpack.sv", RTL / "ist_sequencer.sv"],
+        "mutants": {"ist_sequencer": "u_mutant"},
+        "multiclock": False,
+    },
+    "restore": {
+        "top": "restore_miter",
+        "files": [ROOT / "tb" / "kit_cells.sv", FORMAL / "macro_stubs.sv", RTL / "clock_gate.sv", RTL / "sram_256x64.sv",
+                  RTL / "sram_256x48.sv", RTL / "secded_encode.sv", RTL / "secded_decode.sv", RTL / "chain_port.sv",
+                  RTL / "ist_sequencer.sv", RTL / "save_memory.sv", RTL / "gearbox_unpack.sv"],
+        "mutants": {"save_memory": "u_memory_mutant", "gearbox_unpack": "u_unpack_mutant"},
+        "multiclock": True,
+    },
+}
 
 
 def fail(message):
     print(f"prove: FAIL: {message}")
     sys.exit(1)
+
+
+def mutant_copy(module, source, edits, label):
+    """Apply each edit exactly once and rename the module"""
+    for old, new in edits:
+        count = source.count(old)
+        if count != 1:
+            fail(f"the text {old!r} occurs {count} times in {label}, expected once")
+        source = source.replace(old, new)
+    header = f"module {module} #("
+    if source.count(header) != 1:
+        fail(f"{label} does not declare {module} exactly once")
+    return source.replace(header, f"module {module}_mutant #(")
 
 
 def main():
@@ -30,58 +64,78 @@ def main():
     work = (ROOT / arguments.work / name).resolve()
     print(f"prove: {name}: {spec['mutation']}")
 
-    # Apply the edits to a copy of the RTL, each exactly once
-    source = (ROOT / spec["file"]).read_text()
-    for old, new in spec["edits"]:
-        count = source.count(old)
-        if count != 1:
-            fail(f"the text {old!r} occurs {count} times in {spec['file']}, expected once")
-        source = source.replace(old, new)
-    header = "module ist_sequencer #("
-    if source.count(header) != 1:
-        fail(f"{spec['file']} does not declare ist_sequencer exactly once")
-    source = source.replace(header, "module ist_sequencer_mutant #(")
+    # Pick the miter and the module that the edits change
+    miter_name = spec.get("miter", "sequencer")
+    if miter_name not in MITERS:
+        fail(f"no miter named {miter_name!r}")
+    miter = MITERS[miter_name]
+    module = pathlib.Path(spec["file"]).stem
+    if module not in miter["mutants"]:
+        fail(f"the {miter_name} miter takes no mutant of {spec['file']}")
 
     if work.exists():
         shutil.rmtree(work)
     work.mkdir(parents=True)
-    (work / "ist_sequencer_mutant.sv").write_text(source)
+
+    # Write a mutant copy of every module that the miter duplicates, edited or not
+    mutant_files = []
+    for copied in miter["mutants"]:
+        source = (RTL / f"{copied}.sv").read_text()
+        edits = spec["edits"] if copied == module else []
+        path = work / f"{copied}_mutant.sv"
+        path.write_text(mutant_copy(copied, source, edits, spec["file"]))
+        mutant_files.append(path)
+
+    # Let the named registers of the mutant start from any value
+    instance = miter["mutants"][module]
+    arbitrary = ""
+    for register in spec.get("arbitrary", []):
+        wire = f"w:{instance}.{register}"
+        arbitrary += f"select -assert-min 1 {wire} %ci1:+$dff[Q] t:$dff %i\n"
+        arbitrary += f"setattr -unset init {wire}\n"
+        arbitrary += f"select -assert-none {wire} a:init %i\n"
 
     # Write the proof
-    qualified = 1 if spec.get("qualified", False) else 0
+    files = miter["files"] + mutant_files + [FORMAL / f"{miter['top']}.sv"]
+    names = " ".join(path.name for path in files)
+    parameters = f"-G POWER_ON_RESET={1 if spec.get('power_on_reset', False) else 0}"
+    if miter_name == "sequencer":
+        parameters += f" -G QUALIFIED={1 if spec.get('qualified', False) else 0}"
+    multiclock = "multiclock on\n" if miter["multiclock"] else ""
+    file_list = "\n".join(str(path) for path in files)
     sby = f"""[options]
 mode prove
-
+{multiclock}
 [engines]
 abc pdr
 
 [script]
-read_slang clock_gate_open.sv secded_encode.sv secded_decode.sv gearbox_unpack.sv ist_sequencer.sv ist_sequencer_mutant.sv sequencer_miter.sv --top sequencer_miter -G QUALIFIED={qualified}
-prep -top sequencer_miter
+read_slang {names} --top {miter['top']} {parameters}
+prep -top {miter['top']}
+setundef -undriven -anyseq
 setundef -zero -init
-
+{arbitrary}
 [files]
-{FORMAL / 'clock_gate_open.sv'}
-{ROOT / 'rtl' / 'secded_encode.sv'}
-{ROOT / 'rtl' / 'secded_decode.sv'}
-{ROOT / 'rtl' / 'gearbox_unpack.sv'}
-{ROOT / 'rtl' / 'ist_sequencer.sv'}
-{work / 'ist_sequencer_mutant.sv'}
-{FORMAL / 'sequencer_miter.sv'}
+{file_list}
 """
     (work / "proof.sby").write_text(sby)
 
     # Run it; only a proof counts as a pass
-    print(f"prove: running SBY with abc pdr in {work}")
+    print(f"prove: running SBY with abc pdr on the {miter_name} miter in {work}")
+    # SBY runs in a session of its own, so that a time-out also stops its solvers
     command = ["sby", "-f", "proof.sby"]
+    process = subprocess.Popen(command, cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                               start_new_session=True)
     try:
-        result = subprocess.run(command, cwd=work, capture_output=True, text=True, timeout=arguments.timeout)
+        output, _ = process.communicate(timeout=arguments.timeout)
     except subprocess.TimeoutExpired:
+        os.killpg(process.pid, 9)
+        process.communicate()
         fail(f"{name}: no verdict within {arguments.timeout} s")
-    (work / "sby.log").write_text(result.stdout + result.stderr)
+    (work / "sby.log").write_text(output)
     status_file = work / "proof" / "status"
     status = status_file.read_text().split()[0] if status_file.exists() else "ERROR"
-    for line in result.stdout.splitlines():
+    for line in output.splitlines():
         if "summary" in line or "Assert failed" in line:
             print(f"prove: {line.strip()}")
     if status != "PASS":

@@ -1,7 +1,8 @@
 // Sequencer against a mutated copy
 
 module sequencer_miter #(
-    parameter bit QUALIFIED = 1'b0
+    parameter bit QUALIFIED = 1'b0,
+    parameter bit POWER_ON_RESET = 1'b0
 ) (
     input logic         clk,
     input logic         rst_n,
@@ -51,7 +52,7 @@ module sequencer_miter #(
         logic        restore_valid;
         logic        restore_last;
         logic [11:0] row_from_port;
-        logic [11:0] row_from_pack;
+        logic [7:0]  row_from_pack;
         logic [3:0]  fold_save;
         logic [3:0]  fold_restore;
         logic        read_issue;
@@ -233,6 +234,19 @@ module sequencer_miter #(
             end
         end
         assert ((gold & used_mask) == (mutant & used_mask));
+    end
+
+    // Start from a reset when asked to
+    logic started = 1'b0;
+
+    always_ff @(posedge clk) begin
+        started <= 1'b1;
+    end
+
+    always_comb begin
+        if (POWER_ON_RESET && !started) begin
+            assume (!rst_n);
+        end
     end
 
 endmodule
