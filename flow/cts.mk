@@ -15,8 +15,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export BRNO_FUNC_SDC = $(FLOW_DIR)/brno_ist_func.sdc
 
 # Timing repair at both corners
+# The routed wires read the worst setup paths 0.30 to 0.42 ns slower than the
+# placement estimate at the end of this stage (runs 17 and 18), so setup is
+# repaired here with 0.3 ns to spare.
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 0.3
 
 # Legalization after placement, with the placement stage's reach
 export BRNO_DETAIL_PLACEMENT_ARGS = $(DETAIL_PLACEMENT_ARGS)

@@ -35,7 +35,12 @@ detailed_placement
 # Repair the nets that the split lengthened
 # A split net's driver still reaches the channel mouth, up to 780 um away,
 # and an unrepaired sg13g2_sdfrbp_1 there gave macro A_DIN slews of 2.1 ns.
+# Single-size gates (sg13g2_xnor2_1, sg13g2_a22oi_1) also drove wires of up to
+# 650 um within Liberty's limits, with routed transitions of 1.5 to 2.8 ns and
+# 1.55 ns of delay on the worst path of run 18. Within this stage, every net
+# is held to a 1.2 ns transition, so that such a wire gets a buffer.
 estimate_parasitics -placement
+set_max_transition 1.2 [current_design]
 repair_design_helper
 detailed_placement
 
@@ -58,4 +63,7 @@ estimate_parasitics -placement
 # Repair setup and hold at both corners
 repair_timing_helper
 detailed_placement
+
+# Return the transition limit to Liberty's for the later stages
+set_max_transition 10 [current_design]
 check_placement -verbose
