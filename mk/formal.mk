@@ -1,15 +1,23 @@
-# Proofs that mutants of the sequencer can't be seen
+# Proofs that mutants can't be seen at the ports
 
 FORMAL_PROOFS = $(wildcard tests/formal/*.json)
-FORMAL_CASE = tests/cases/formal_restore_end_early.json
+FORMAL_CASES = tests/cases/formal_restore_end_early.json tests/cases/formal_corrected_words_unreset.json \
+  tests/cases/formal_unpack_gate_last_slice.json
 
 .PHONY: prove-mutants
 
-# Prove each mutant equal to the RTL, then see a visible mutant fail
+# Prove each mutant equal to the RTL, then see each visible mutant fail
+# A bad input must end in a counterexample: a time-out also exits non-zero,
+# and must not count as the expected failure.
 prove-mutants:
 	@for spec in $(FORMAL_PROOFS); do \
 		echo "prove-mutants: $$spec"; \
 		python3 tests/formal/prove_mutant.py $$spec || exit 1; \
 	done
-	@echo "prove-mutants: $(FORMAL_CASE) must fail"
-	@! python3 tests/formal/prove_mutant.py $(FORMAL_CASE)
+	@for case in $(FORMAL_CASES); do \
+		echo "prove-mutants: $$case must fail"; \
+		python3 tests/formal/prove_mutant.py $$case > build/formal_case.log 2>&1; \
+		cat build/formal_case.log; \
+		grep -q "SBY status FAIL" build/formal_case.log || { echo "prove-mutants: $$case gave no counterexample"; exit 1; }; \
+	done
+	@echo "prove-mutants: all passed"

@@ -101,7 +101,14 @@ def main():
     parameters = f"-G POWER_ON_RESET={1 if spec.get('power_on_reset', False) else 0}"
     if miter_name == "sequencer":
         parameters += f" -G QUALIFIED={1 if spec.get('qualified', False) else 0}"
+    else:
+        parameters += f" -G MUTANT_MEMORY={1 if module == 'save_memory' else 0}"
+        parameters += f" -G RESET_EDGES={int(spec.get('reset_edges', 0))}"
     multiclock = "multiclock on\n" if miter["multiclock"] else ""
+
+    # Merge the logic that both copies share, which shortens the proof. Plain
+    # opt_merge keeps apart the $anyseq drivers of the macro stubs, which
+    # -share_all would wrongly merge into one.
     file_list = "\n".join(str(path) for path in files)
     sby = f"""[options]
 mode prove
@@ -114,15 +121,16 @@ read_slang {names} --top {miter['top']} {parameters}
 prep -top {miter['top']}
 setundef -undriven -anyseq
 setundef -zero -init
-{arbitrary}
+{arbitrary}opt_merge
+opt_clean
+
 [files]
 {file_list}
 """
     (work / "proof.sby").write_text(sby)
 
-    # Run it; only a proof counts as a pass
+    # Run SBY in a session of its own, so that a time-out also stops its solvers
     print(f"prove: running SBY with abc pdr on the {miter_name} miter in {work}")
-    # SBY runs in a session of its own, so that a time-out also stops its solvers
     command = ["sby", "-f", "proof.sby"]
     process = subprocess.Popen(command, cwd=work, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
                                start_new_session=True)
@@ -135,6 +143,8 @@ setundef -zero -init
     (work / "sby.log").write_text(output)
     status_file = work / "proof" / "status"
     status = status_file.read_text().split()[0] if status_file.exists() else "ERROR"
+
+    # Only a proof counts as a pass
     for line in output.splitlines():
         if "summary" in line or "Assert failed" in line:
             print(f"prove: {line.strip()}")

@@ -1,7 +1,9 @@
 // Restore path against a mutated copy
 
 module restore_miter #(
-    parameter bit POWER_ON_RESET = 1'b0
+    parameter bit MUTANT_MEMORY = 1'b0,
+    parameter bit POWER_ON_RESET = 1'b0,
+    parameter int RESET_EDGES = 0
 ) (
     input logic         clk,
     input logic         rst_n,
@@ -44,6 +46,7 @@ module restore_miter #(
     // Both copies of the restore path
     logic                 gold_read_valid;
     logic                 mutant_read_valid;
+    logic                 mutant_unpack_valid;
     logic [767:0]         read_data;
     logic [95:0]          read_check;
     logic [255:0]         gold_slice;
@@ -76,7 +79,7 @@ module restore_miter #(
     logic                 restore_valid;
     logic                 restore_last;
     logic [11:0]          row_from_port;
-    logic [11:0]          row_from_pack;
+    logic [7:0]           row_from_pack;
     logic [3:0]           fold_save;
     logic [3:0]           fold_restore;
     logic [767:0]         mutant_read_data;
@@ -182,10 +185,11 @@ module restore_miter #(
         .macro_read           (macro_read)
     );
 
-    // Take only read_valid from the mutant save memory
+    // Take only read_valid from the mutant save memory, and only for its own mutants
     // Its rows come from stubs of their own and are not compared. Both unpack copies
     // read the gold rows, which is sound for a mutation that leaves the read
-    // registers alone.
+    // registers alone. A mutant of the unpack gearbox takes the gold read_valid,
+    // so that synthesis merges the words that the mutation leaves alone.
     save_memory_mutant #(
         .ROW_BITS (768)
     ) u_memory_mutant (
@@ -213,6 +217,8 @@ module restore_miter #(
         .macro_read           (mutant_macro_read)
     );
 
+    assign mutant_unpack_valid = MUTANT_MEMORY ? mutant_read_valid : gold_read_valid;
+
     // Unpack both copies
     gearbox_unpack #(
         .ROW_BITS (768)
@@ -235,7 +241,7 @@ module restore_miter #(
         .clk                (clk),
         .rst_n              (rst_n),
         .scan_enable        (1'b0),
-        .read_valid         (mutant_read_valid),
+        .read_valid         (mutant_unpack_valid),
         .read_data          (read_data),
         .read_check         (read_check),
         .slot               (unpack_slot),
@@ -278,10 +284,36 @@ module restore_miter #(
         started <= 1'b1;
     end
 
-    // Compare chain_si, which also feeds the restore CRC, and the ECC flags in every step
+    // Count the clk edges that sample rst_n low
+    // reset_seen rises as rst_n falls and clears at the first edge after the
+    // release, so it marks the steps in which a release may come too early.
+    logic       reset_seen;
+    logic [4:0] reset_edges = 5'd0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            reset_seen <= 1'b1;
+        end else begin
+            reset_seen <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (rst_n) begin
+            reset_edges <= 5'd0;
+        end else if (reset_edges != 5'd31) begin
+            reset_edges <= reset_edges + 5'd1;
+        end
+    end
+
+    // Hold the resets to their length, then compare in every step
+    // chain_si also feeds the restore CRC, and the ECC flags feed the counts.
     always_comb begin
         if (POWER_ON_RESET && !started) begin
             assume (!rst_n);
+        end
+        if (reset_seen && rst_n) begin
+            assume (32'(reset_edges) >= RESET_EDGES);
         end
         assert (gold_chain_si == mutant_chain_si);
         assert (gold_corrected == mutant_corrected);

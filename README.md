@@ -106,7 +106,7 @@ Python 3.
 | `make eco`, `make eco-check`, `make eco-signoff` | the 138 MHz revision by ECO rounds from the base's final database, its frozen-layout and budget check, and its sign-off |
 | `make handoff` | the views of each revision (GDS, LEF, netlist, SPEF and Liberty at three corners, SDC of both modes) with a manifest in runs/ |
 | `make correlate` | the flow's slack against sign-off's at sign-off's worst 20 setup and hold endpoints |
-| `make prove-mutants` | the proofs that three sequencer mutants can't be seen |
+| `make prove-mutants` | the proofs that five mutants can't be seen at the ports (tests/formal/mutants.rst) |
 | `python3 model/make_cases.py` | writes the reference cases in tests/cases |
 
 The block is one flat level, so its timing is already flat: there is no
