@@ -11,6 +11,14 @@ eco_snapshot
 remove_fillers
 global_route -start_incremental
 
+# Time changed nets on their placed length
+# Without an estimate the resizer took its buffer trees from global routes,
+# which a routed database doesn't have, and stopped (RSZ-0074).
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+}
+
 # Repair setup on the worst paths at 7.25 ns
 # The changed nets are timed on estimated wires until they are routed. On the
 # base of run 14 a margin of 0.05 ns read +0.105 ns here and -0.002 ns at
