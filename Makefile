@@ -91,7 +91,7 @@ PLACE_INPUTS = flow/global_place.tcl $(wildcard flow/scan_stitch.tcl) flow/tie_s
 DETAIL_PLACE_INPUTS = flow/detail_place.tcl
 ROUTE_INPUTS = flow/route.mk flow/grt_pre.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_branches.tcl flow/clock_fanout.tcl \
-  flow/fence_join.tcl flow/channel_split.tcl flow/port_clocks.tcl flow/gate_balance.tcl flow/macro_outputs.tcl flow/brno_ist_func.sdc
+  flow/fence_join.tcl flow/channel_split.tcl flow/port_clocks.tcl flow/gate_balance.tcl flow/macro_outputs.tcl flow/clock_strays.tcl flow/brno_ist_func.sdc
 
 .PHONY: stale-floorplan stale-place stale-cts stale-route
 stale-floorplan: $(RESULTS)/2_1_floorplan.odb $(RESULTS)/2_2_floorplan_macro.odb $(RESULTS)/2_3_floorplan_tapcell.odb

@@ -7,6 +7,9 @@ estimate_parasitics -placement
 
 # Keep the tree's fanout within Liberty's limit
 source [file join [file dirname [info script]] clock_fanout.tcl]
+
+# Move registers left on trunk nets to a leaf
+source [file join [file dirname [info script]] clock_strays.tcl]
 estimate_parasitics -placement
 
 # Balance the gated branches against the ungated registers
