@@ -8,7 +8,10 @@ from the first review, which covered ordinary operation, limits and mode
 changes, and the budgets.  C1 to C3 come from a second review of the plan.
 D1 to D13 come from a review of the changed plan (four-phase handshakes,
 settings latched at the start, synchronous clears of the handshake), which had
-only the requirements, the specification and the interface.
+only the requirements, the specification and the interface.  S1 to S10
+come from a review of the select copies (a change of the sequencer, pack and
+CRC units), which had only the requirements, the changed unit table and the
+changed RTL; they are listed in their own table below.
 The fixes are in *Brno-IST interface* and *Brno-IST specification*, and each
 row names the runs that cover it.  A bench run is named by its plusargs
 (``+test=...``), and a flow run by the title of its run record.
@@ -220,3 +223,93 @@ row names the runs that cover it.  A bench run is named by its plusargs
      - *Routed base at the 52% outline* (31 hold misses at the fast corner,
        the worst -0.056 ns at a chain_so port register), and *Repaired base
        with corner-scaled extraction* (hold met at every corner)
+
+
+Select copies
+-------------
+
+The review read the changed units, proved each copy equal to its original in
+a miter of the sequencer at ROW_BITS of 768 and 512 (induction of length 1),
+linted both sizes and synthesized the sequencer alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Finding
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Each copy has the D input, clock, reset and reset value of its
+       original, so it equals the original on every edge, at reset and at
+       its release, at both row widths.
+     - none
+     - None needed.  The sequencer miter of ``make prove-mutants`` compares
+       the copies as sequencer outputs.
+     - the review's miter; ``make prove-mutants``
+   * - S2
+     - The keep attribute kept the copies apart from each other but not from
+       their originals.  save_valid merged into one fold copy, which then
+       carried save_valid's other loads across the die again.
+     - medium
+     - save_valid, restore_valid and slice_bank stand in a kept block of
+       their own.  The synthesized netlist of run 19 keeps all 33 registers
+       (3 bank bits, 2 valid bits, 12 port, 8 pack and 8 fold selects).
+     - synthesis of the sequencer with read_slang and ``opt_merge
+       -share_all``; the flow's netlist of run 19
+   * - S3
+     - The pack selects of the last place were constant 0 and unread: four
+       registers that replace nothing, which synthesis drops and mutants can't
+       reach.
+     - medium
+     - The last place has no pack select.
+     - the bench (``+test=workload`` and the rest); ``tests/row512.sh``
+   * - S4
+     - slice_bank's top bit became unused in the pack unit (a lint warning).
+     - low
+     - The pack unit takes only the bank bits that it uses.
+     - Verilator lint of the sequencer and the pack unit
+   * - S5
+     - A mutant of a copy's reset value can't be seen, because the first edge
+       after reset reloads it before any write.  The same holds for
+       slice_bank's reset value.
+     - low
+     - None in the design.  Such a survivor is answered by a proof, as
+       tests/formal/mutants.rst describes.
+     - both mutant draws of the sign-off command
+   * - S6
+     - The base rebuilt with the copies has a new netlist, so an ECO round
+       and equivalence result of an older base no longer apply.
+     - medium
+     - The ECO rounds run again on the new base, and its netlist is frozen
+       anew.
+     - runs/eco_rounds.csv
+   * - S7
+     - The copies become scan flops and lengthen the chains by about 28
+       flops.  No X appears after reset.
+     - low
+     - None needed: the chain check counts chains and stitching, not
+       lengths.
+     - ``make check-floorplan``; ``make scan-sim``
+   * - S8
+     - The bank count now feeds about 20 copies near their loads.
+     - low
+     - None needed: no path from the count to a copy is among the worst
+       setup paths of the clk group that run 19's sign-off reports at
+       7.52 ns (the worst is +0.041 ns, into the CRC partial sums).
+     - run 19's sign-off paths
+   * - S9
+     - The plan's load counts for slice_bank are rough.
+     - low
+     - None needed.
+     -
+   * - S10
+     - The plan text left out restore_valid, the constant pack selects and
+       the originals that remain.
+     - low
+     - The specification names restore_valid and the originals, and drops
+       the last place's pack select.
+     - *Brno-IST specification*, "Units"
+

@@ -15,3 +15,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 16_incremental_repair,2026-12-24,3e3fe6f,repair stage on a copy of run 14 (signoff slack),0.054,0,0.067,0,0,
 15_registered_address,2026-12-24,8bbf9bc+fb3db6f,final (signoff slack only),-0.758,,0.039,0,,
 17_clean_base,2026-12-25,c2b189d,final (signoff),-0.182,-0.336,-0.047,0,0,762754
+18_select_copies,2026-12-25,bf1279d,first repair pass (flow extraction),-0.441,,0.058,0,,
+19_tree_stage_margin,2026-12-25,9127bb2,final (signoff slack only),0.041,0,0.004,0,,

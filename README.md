@@ -19,68 +19,69 @@ still the global route usage of run 12.
 
 ## Status
 
-Neither revision is signed off, and the netlist is not frozen.  Run 17 is one
-`make signoff` on a clean clone of commit c2b189d with an empty build folder
-(143 min).  The sign-off command passed 26 checks, drc, lvs, ir, equiv,
-routing and antenna among them, and failed slack and electrical.  The
-command's failure stopped `make` before the project's own checks, which were
-not run on that database.  Every miss stands in `signoff/pending` with its
-figure and cause.  The 138 MHz revision exists only as a trial: ECO round 1
-on run 17's database, which is not signed off.
+Neither revision is signed off, and the netlist is not frozen.  Run 19 is
+one `make signoff` on a clean clone of commit 9127bb2 with an empty build
+folder.  Its sign-off met setup (+0.041 ns), hold (+0.004 ns), slew and
+capacitance at every corner, passed 22 checks (equiv, gatesim, routing,
+antenna, crossings, mutants among them) and failed on two counts: the pending
+rows of run 17 had nothing left under them, and one register's clock pin read
+181 ps of transition at the typical corner (limit 150 ps).  It was stopped
+before drc, lvs and ir.  Commit 9ba2744 clears the rows and moves registers
+that the tree builder leaves on trunk nets to a leaf; run 20, one `make
+signoff` of that commit on a clean clone, is the base's next sign-off.
 
-| Target | Specification | Base, 7.52 ns (run 17) | ECO round 1, 7.25 ns (run 17) |
+| Target | Specification | Base, 7.52 ns (run 19) | Base, 7.52 ns (run 17) |
 |---|---|---|---|
-| Setup, slow corner | 0 | -0.182 ns, 4 endpoints (u_sequencer.slice_bank[1] into u_memory.g_check[1].write_data) | -0.217 ns, 2 endpoints, same path |
-| Hold, every corner and mode | 0 | -0.047 ns, 1 scan input (u_memory.g_channel[5].write_copy/SCD) | +0.050 ns |
-| Slew, capacitance, fanout | Liberty's limits | 3 SRAM A_DIN[29] pins at 1.07 ns (limit 0.595), one A_DOUT at 70.2 fF (limit 64) | the base's, unchanged |
+| Setup, slow corner | 0 | +0.041 ns | -0.182 ns, 4 endpoints |
+| Hold, every corner and mode | 0 | +0.004 ns (shift, fast) | -0.047 ns |
+| Slew, capacitance, fanout | Liberty's limits | met | 3 SRAM A_DIN pins at 1.07 ns, one A_DOUT at 70.2 fF |
+| Clock pin slew, typical | 150 ps | 181 ps at one pin | met |
 | Full save / restore at L = 768 | at most 784 cycles | 771 / 775 | 771 / 775 |
 | Restore read to chain_si pin | at most 5 cycles | 5 | 5 |
-| Cells | about 31,000 (at most 62,000) | 33,978 synthesized; 37,346 instances placed | 40 of 1,120 allowed instances touched |
-| Die | 4:3, 1,732.5 x 2,310 um | 4,002,075 um2 (goal passed) | unchanged ([frozen] passed) |
-| Utilization | 52% | 51.4% (762,754 um2 of cells) | 51.4% |
-| Power (workload) | | 64.4 mW | 66.8 mW |
-| Static IR drop | 2% per rail | 0.26% (3.1 mV) | not changed by the round |
-| DRC, LVS, antenna, routing | clean | clean | clean |
-| Equivalence | proved | passed | passed against the base netlist |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% / 100%; passed (also with --seed 2) | passed |
+| Cells | about 31,000 (at most 62,000) | 28,280 (sign-off's count) | 33,978 synthesized |
+| Die | 4:3, 1,732.5 x 2,310 um | unchanged | 4,002,075 um2 (goal passed) |
+| Static IR drop | 2% per rail | not run | 0.26% (3.1 mV) |
+| DRC, LVS | clean | not run | clean |
+| Equivalence, routing, antenna | proved, clean | passed | passed |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% / 100%; passed | passed |
 
-The figures come from `runs/signoff.csv` (rows `brno_ist` and
-`brno_ist_eco`) and `runs/17_clean_base.rst`.
+The run 19 figures come from `runs/19_tree_stage_margin.rst`, run 17's from
+`runs/signoff.csv` and `runs/17_clean_base.rst`.  The 138 MHz revision has
+no result yet: ECO round 1 stopped on run 19's base (RSZ-0074, see the run
+record).
 
 What is closed: the specification and interface (doc/), the review table,
-the reference model, the RTL with all 14 macros (the AXI request address is
-registered and the register file reads in two steps, which cleared the
-path that failed runs 14 and 15), the testbench (16 runs, 100% line and
-branch coverage, both mutant draws passing, three survivors proved unseen by
-`make prove-mutants`), the constraints of both modes, scan in 16 chains,
-floorplan, pins, grid, shared tie cells (6,971 to 1,105), the clock tree with
-the macro lead (1.08 to 1.18 ns) and balanced gated branches, routing, the
-repair stage that routes only the nets it touched (run 16), the flow's
-extraction scaled to sign-off's (`make correlate`, within 16 ps), the ECO
-round stage with its sign-off variant and frozen-layout check
-(`make eco`, `make eco-check`), the hand-off views (`make handoff`) and the
-integration notes (doc/integration.rst).
+the reference model, the RTL with all 14 macros (with registered copies of
+the row and fold selects beside their loads, which cleared the paths of run
+17), the testbench (16 runs, 100% line and branch coverage, both mutant
+draws passing, five survivors proved unseen by `make prove-mutants`), the
+constraints of both modes, scan in 16 chains, floorplan, pins, grid, shared
+tie cells (6,971 to 1,107), the clock tree with the macro lead (1.07 to
+1.17 ns) and balanced gated branches, routing, the repair stage that routes
+only the nets it touched, the flow's extraction scaled to sign-off's
+(`make correlate`), the ECO round stage with its sign-off variant and
+frozen-layout check (`make eco`, `make eco-check`), the hand-off views
+(`make handoff`) and the integration notes (doc/integration.rst).
 
 What is open, each in `signoff/pending` or listed here:
 
-- The base's setup, hold and four SRAM pin misses of run 17.  The routed
-  repair met them on its own extraction and timed its new nets on wire load
-  models (EST-0027), so they moved once routed.  The stage now estimates
-  those nets on their placed length and runs in two passes; a second pass on
-  a copy of run 17 met hold and left setup at -0.157 ns on the slice_bank
-  path, which needs more than the stage's footprint-matched sizing.  Neither
-  change has been through sign-off.
-- Netlist freeze of the base, the 138 MHz revision on a signed-off base, the
-  release run and release 1.0.
+- Sign-off of the base (run 20), then its netlist freeze, its 7.25 ns path
+  list and the correlation table of its final database.
+- The 138 MHz revision on a signed-off base, the release run and release
+  1.0.  ECO round 1 stopped on run 19's base in repair_timing (RSZ-0074,
+  stale global route guides); a fix that drops the stored guides is under
+  trial.
 - `make signoff` builds and signs off only the base; the ECO revision and the
   hand-off views have their own targets and are not yet part of it.
 - The tree's 5% derates cost about 0.22 ns on each path whose clocks part at
   the root buffer (`scripts/clock_cost.tcl`, run 15); the insertion delay
   (3.2 ns at the slow corner) was not shortened.
-- Three mutant survivors have neither a test nor a proof: the main reset
-  synchronizer's first stage stuck at 1 and `read_valid` never reset
-  (`--seed 2`), and the inverted clock of unpack word 7's clock gate (default
-  draw).  Both draws pass their bars.
+- One mutant survivor of the default draw has neither a test nor a proof:
+  the inverted clock of unpack word 7's clock gate (no verdict in 1500 s).
+  The main reset synchronizer's first stage stuck at 1 (`--seed 2`) has a
+  written argument but no proof.  Both are described in
+  tests/formal/mutants.rst, and both draws pass their bars.
+- The congestion map and the layout picture are from runs 12 and 17.
 
 Stages of the flow are kept across a fresh checkout when the content of their
 inputs is unchanged (`scripts/restamp.sh`); any change of content makes the
