@@ -1267,6 +1267,9 @@ every touched instance counts once:
    * - moved
      - the master is the same and the origin or orientation differs
        (a change of placement status alone is no move)
+   * - rewired
+     - the master and place are the same, and the cell's input pins keep
+       their nets but exchange them (a pin swap of the resizer)
 
 A cell that a round renames counts as one removed and one added.  The budget
 is 3% of the base's count, rounded down, which is 1,336 of 44,566 for the base

@@ -12,8 +12,6 @@ remove_fillers
 global_route -start_incremental
 
 # Time changed nets on their placed length
-# Without an estimate the resizer took its buffer trees from global routes,
-# which a routed database doesn't have, and stopped (RSZ-0074).
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
@@ -22,8 +20,11 @@ foreach corner $::env(CORNERS) {
 # Repair setup on the worst paths at 7.25 ns
 # The changed nets are timed on estimated wires until they are routed. On the
 # base of run 14 a margin of 0.05 ns read +0.105 ns here and -0.002 ns at
-# sign-off, so the margin is 0.15 ns.
-repair_timing -setup -setup_margin 0.15 -max_utilization 60 -verbose
+# sign-off, so the margin is 0.15 ns. Buffering is left out: on the base of
+# run 19 the resizer's buffer trees came from the global routes that the
+# incremental router reads back, one of them reached only one of its three
+# pins, and repair_timing stopped (RSZ-0074).
+repair_timing -setup -setup_margin 0.15 -max_utilization 60 -skip_buffering -verbose
 eco_report "after setup repair"
 
 # Repair hold where the resized cells took it below the margin

@@ -10,7 +10,7 @@ import subprocess
 import sys
 
 COLUMNS = ["round", "date", "commit", "setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "hold_tns_ns",
-           "added", "removed", "resized", "moved", "touched", "budget", "equiv", "verdict"]
+           "added", "removed", "resized", "moved", "rewired", "touched", "budget", "equiv", "verdict"]
 SLOW = "slow_1p08V_125C"
 FAST = "fast_1p32V_m40C"
 
@@ -96,7 +96,7 @@ def main():
         "equiv": equiv,
         "verdict": report.get("verdict", "none"),
     }
-    for key in ("added", "removed", "resized", "moved", "touched", "budget"):
+    for key in ("added", "removed", "resized", "moved", "rewired", "touched", "budget"):
         if key not in check:
             fail(f"{args.check} has no {key}")
         row[key] = check[key]

@@ -3,7 +3,20 @@
 namespace eval ::eco {
   variable block
   variable placed {}
+  variable inputs {}
   variable pins {}
+}
+
+# Map each signal input pin of a cell to its net's name
+proc eco_input_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && ![$net isSpecial]} {
+      dict set nets [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $nets
 }
 
 # Read the round's start database at both corners with its wires
@@ -47,10 +60,12 @@ proc eco_counted {inst} {
 # Note each counted cell's master and place, and each signal net's pins
 proc eco_snapshot {} {
   set ::eco::placed {}
+  set ::eco::inputs {}
   foreach inst [$::eco::block getInsts] {
     if {[eco_counted $inst]} {
       dict set ::eco::placed [$inst getName] \
         [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+      dict set ::eco::inputs [$inst getName] [eco_input_nets $inst]
     }
   }
   set ::eco::pins {}
@@ -93,6 +108,13 @@ proc eco_touched {} {
       lappend touched [list resized $name [lindex $was 0] $master]
     } elseif {[lrange $was 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
       lappend touched [list moved $name $master $master]
+    } else {
+      # Count a pin swap: the same nets, exchanged between the inputs
+      set before [dict get $::eco::inputs $name]
+      set after [eco_input_nets $inst]
+      if {$before ne $after && [lsort [dict values $before]] eq [lsort [dict values $after]]} {
+        lappend touched [list rewired $name $master $master]
+      }
     }
   }
   dict for {name was} $::eco::placed {
@@ -133,7 +155,7 @@ proc eco_record {touched} {
   }
   close $out
   set counts {}
-  foreach kind {added removed resized moved} {
+  foreach kind {added removed resized moved rewired} {
     dict set counts $kind [llength [lsearch -all -index 0 $touched $kind]]
   }
   puts "eco: touched [llength $touched] cells ([join [lmap {kind count} $counts {list $count $kind}] {, }])"

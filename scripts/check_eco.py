@@ -119,13 +119,32 @@ def count_touched(base, revision):
             touched.append(("resized", name, old_master, new_master))
         elif placement_of(was)[:3] != placement_of(now)[:3]:
             touched.append(("moved", name, old_master, new_master))
+        elif swapped_pins(was, now):
+            touched.append(("rewired", name, old_master, new_master))
     return len(before), touched
+
+
+def input_nets(inst):
+    # Map each signal input pin to its net's name
+    nets = {}
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if net is not None and iterm.isInputSignal() and not net.isSpecial():
+            nets[iterm.getMTerm().getName()] = net.getName()
+    return nets
+
+
+def swapped_pins(was, now):
+    # A pin swap keeps the cell's nets and exchanges them between its inputs
+    before = input_nets(was)
+    after = input_nets(now)
+    return before != after and sorted(before.values()) == sorted(after.values())
 
 
 def check_budget(report, base, revision, budget_pct, touched_path):
     base_count, touched = count_touched(base, revision)
     kinds = {kind: sum(1 for entry in touched if entry[0] == kind)
-             for kind in ("added", "removed", "resized", "moved")}
+             for kind in ("added", "removed", "resized", "moved", "rewired")}
     budget = int(base_count * budget_pct / 100.0)
 
     # Write the touched instances, one a line
