@@ -17,3 +17,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 17_clean_base,2026-12-25,c2b189d,final (signoff),-0.182,-0.336,-0.047,0,0,762754
 18_select_copies,2026-12-25,bf1279d,first repair pass (flow extraction),-0.441,,0.058,0,,
 19_tree_stage_margin,2026-12-25,9127bb2,final (signoff slack only),0.041,0,0.004,0,,
+20_stray_sinks,2026-12-25,9ba2744,final (signoff),-0.042,-0.042,0.068,0,,

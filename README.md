@@ -19,58 +19,60 @@ still the global route usage of run 12.
 
 ## Status
 
-Neither revision is signed off, and the netlist is not frozen.  Run 19 is
-one `make signoff` on a clean clone of commit 9127bb2 with an empty build
-folder.  Its sign-off met setup (+0.041 ns), hold (+0.004 ns), slew and
-capacitance at every corner, passed 22 checks (equiv, gatesim, routing,
-antenna, crossings, mutants among them) and failed on two counts: the pending
-rows of run 17 had nothing left under them, and one register's clock pin read
-181 ps of transition at the typical corner (limit 150 ps).  It was stopped
-before drc, lvs and ir.  Commit 9ba2744 clears the rows and moves registers
-that the tree builder leaves on trunk nets to a leaf; run 20, one `make
-signoff` of that commit on a clean clone, is the base's next sign-off.
+Neither revision is signed off, and the netlist is not frozen.  Run 20 is
+one `make signoff` on a clean clone of commit 9ba2744 with an empty build
+folder and an empty HOME.  Its sign-off failed on two small items: setup
+-0.042 ns at one CRC partial-sum register, and one SRAM A_DIN pin at
+0.617 ns against 0.595 ns.  Both stand in `signoff/pending` with their
+causes.  A sizing round of the ECO stage at 7.52 ns on the same database
+read +0.095 ns with five pin swaps (a trial outside the base's flow), so
+the next change is a final sizing stage of the base, which needs one more
+clean run.  Run 19 (commit 9127bb2) met setup (+0.041 ns), hold, slew and
+capacitance, and failed on stale pending rows and one clock pin, which run
+20 passed.
 
-| Target | Specification | Base, 7.52 ns (run 19) | Base, 7.52 ns (run 17) |
+| Target | Specification | Base, 7.52 ns (run 20) | Base, 7.52 ns (run 19) |
 |---|---|---|---|
-| Setup, slow corner | 0 | +0.041 ns | -0.182 ns, 4 endpoints |
-| Hold, every corner and mode | 0 | +0.004 ns (shift, fast) | -0.047 ns |
-| Slew, capacitance, fanout | Liberty's limits | met | 3 SRAM A_DIN pins at 1.07 ns, one A_DOUT at 70.2 fF |
-| Clock pin slew, typical | 150 ps | 181 ps at one pin | met |
+| Setup, slow corner | 0 | -0.042 ns, 1 endpoint | +0.041 ns |
+| Hold, every corner and mode | 0 | +0.068 ns | +0.004 ns |
+| Slew, capacitance, fanout | Liberty's limits | one A_DIN pin at 0.617 ns (limit 0.595) | met |
+| Clock pin slew, typical | 150 ps | met | 181 ps at one pin |
+| Setup at 7.25 ns (ECO start) | 0 after the rounds | -0.312 ns, 19 endpoints | |
 | Full save / restore at L = 768 | at most 784 cycles | 771 / 775 | 771 / 775 |
 | Restore read to chain_si pin | at most 5 cycles | 5 | 5 |
-| Cells | about 31,000 (at most 62,000) | 28,280 (sign-off's count) | 33,978 synthesized |
-| Die | 4:3, 1,732.5 x 2,310 um | unchanged | 4,002,075 um2 (goal passed) |
-| Static IR drop | 2% per rail | not run | 0.26% (3.1 mV) |
-| DRC, LVS | clean | not run | clean |
-| Equivalence, routing, antenna | proved, clean | passed | passed |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% / 100%; passed | passed |
+| Cells | about 31,000 (at most 62,000) | see the run record | 28,280 (sign-off's count) |
+| Die | 4:3, 1,732.5 x 2,310 um | unchanged | unchanged |
+| Equivalence, routing, antenna, gatesim | proved, clean | passed | passed |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% / 100%; passed | 100% / 100%; passed |
 
-The run 19 figures come from `runs/19_tree_stage_margin.rst`, run 17's from
-`runs/signoff.csv` and `runs/17_clean_base.rst`.  The 138 MHz revision has
-no result yet: ECO round 1 stopped on run 19's base (RSZ-0074, see the run
-record).
+The figures come from `runs/20_stray_sinks.rst` and
+`runs/19_tree_stage_margin.rst`.  Run 20's drc, lvs and ir were still
+running when this was written; run 17 is the last run with all three clean
+(IR 0.26%).
 
-What is closed: the specification and interface (doc/), the review table,
-the reference model, the RTL with all 14 macros (with registered copies of
-the row and fold selects beside their loads, which cleared the paths of run
-17), the testbench (16 runs, 100% line and branch coverage, both mutant
-draws passing, five survivors proved unseen by `make prove-mutants`), the
-constraints of both modes, scan in 16 chains, floorplan, pins, grid, shared
-tie cells (6,971 to 1,107), the clock tree with the macro lead (1.07 to
-1.17 ns) and balanced gated branches, routing, the repair stage that routes
-only the nets it touched, the flow's extraction scaled to sign-off's
-(`make correlate`), the ECO round stage with its sign-off variant and
-frozen-layout check (`make eco`, `make eco-check`), the hand-off views
-(`make handoff`) and the integration notes (doc/integration.rst).
+What is closed: the specification and interface (doc/), the review table
+(with the review of the select copies), the reference model, the RTL with
+all 14 macros (with registered copies of the row and fold selects beside
+their loads, which cleared the paths of run 17), the testbench (16 runs,
+100% line and branch coverage, both mutant draws passing, five survivors
+proved unseen by `make prove-mutants`), the constraints of both modes, scan
+in 16 chains, floorplan, pins, grid, shared tie cells (6,971 to 1,107), the
+clock tree with the macro lead (1.07 to 1.17 ns), balanced gated branches
+and no register on a trunk net, routing, the repair stage that routes only
+the nets it touched, the flow's extraction scaled to sign-off's (`make
+correlate`), the ECO round stage with its sign-off variant, its count of
+resized, added, removed, moved and rewired cells and its frozen-layout
+check (`make eco`, `make eco-check`), the hand-off views (`make handoff`)
+and the integration notes (doc/integration.rst).
 
 What is open, each in `signoff/pending` or listed here:
 
-- Sign-off of the base (run 20), then its netlist freeze, its 7.25 ns path
-  list and the correlation table of its final database.
+- The base's last setup endpoint and A_DIN[46] transition of run 20, then
+  its netlist freeze.
 - The 138 MHz revision on a signed-off base, the release run and release
-  1.0.  ECO round 1 stopped on run 19's base in repair_timing (RSZ-0074,
-  stale global route guides); a fix that drops the stored guides is under
-  trial.
+  1.0.  ECO round 1 runs by sizing, pin swaps and cloning; on run 19's base
+  it read +0.161 ns at 7.25 ns on its own timing (9 resized, 21 rewired).
+  Buffering in the rounds stopped on RSZ-0074 and is left out.
 - `make signoff` builds and signs off only the base; the ECO revision and the
   hand-off views have their own targets and are not yet part of it.
 - The tree's 5% derates cost about 0.22 ns on each path whose clocks part at
@@ -103,6 +105,7 @@ Python 3.
 | `make congestion-map` | draws doc/congestion.png from a global route of the clock tree database |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
 | `make paths` | the worst paths of the placed database |
+| `python3 scripts/path_list.py FOLDER/timing/func/slow_1p08V_125C/sta.tsv` | WNS, TNS and the worst endpoints of a sign-off run |
 | `make picture` | draws doc/layout.png |
 | `make eco`, `make eco-check`, `make eco-signoff` | the 138 MHz revision by ECO rounds from the base's final database, its frozen-layout and budget check, and its sign-off |
 | `make handoff` | the views of each revision (GDS, LEF, netlist, SPEF and Liberty at three corners, SDC of both modes) with a manifest in runs/ |
