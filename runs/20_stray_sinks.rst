@@ -54,9 +54,14 @@ the repair stage resizes no register for a macro pin.
 A sizing round of the ECO stage at 7.52 ns on this database (``make
 eco-rounds ECO_PERIOD_NS=7.52 ECO_VARIANT=eco752``, a trial outside the
 base's flow) read -0.045 ns before and +0.095 ns after, with 5 pin swaps and
-no other change, and routed its 15 nets.  It was not signed off.  A final
-sizing stage of the base on the routed database, with the macro pins' driver
-sizing, is the next change; it needs a further clean run.
+no other change, and routed its 15 nets.  After ``make eco-final`` of
+that variant, ``signoff run signoff/brno_ist.toml -D variant=eco752 --only
+slack,electrical,equiv`` passed slack (setup +0.009 ns, hold +0.068 ns)
+and equiv, and failed electrical on the same A_DIN[46] pin (0.617 ns).  The
+flow's own timing had read +0.095 ns, so pin swaps lose about 0.09 ns once
+routed.  A final sizing stage of the base on the routed database, with the
+macro pins' driver sizing, is the next change; it needs a further clean
+run, and the trial is not that run.
 
 7.25 ns path list
 -----------------
