@@ -11,11 +11,11 @@ OpenROAD-flow-scripts: the base revision at 133 MHz (7.52 ns), and later a
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the final database of run 17 (commit c2b189d): the column
+The picture shows the final database of run 20 (commit 9ba2744): the column
 of twelve data macros on the west edge with its six pin channels, the two
-check macros at the ends of the east region, the TopMetal1 straps and the
-Metal5 wires that carry each channel's data east.  `doc/congestion.png` is
-still the global route usage of run 12.
+check macros at the ends of the east region and the TopMetal1 straps.
+`doc/congestion.png` is the global route usage of run 20's clock tree
+database (`make congestion-map`, no overflow; the macros read as full).
 
 ## Status
 
@@ -83,7 +83,6 @@ What is open, each in `signoff/pending` or listed here:
   The main reset synchronizer's first stage stuck at 1 (`--seed 2`) has a
   written argument but no proof.  Both are described in
   tests/formal/mutants.rst, and both draws pass their bars.
-- The congestion map and the layout picture are from runs 12 and 17.
 
 Stages of the flow are kept across a fresh checkout when the content of their
 inputs is unchanged (`scripts/restamp.sh`); any change of content makes the
