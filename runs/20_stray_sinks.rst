@@ -7,6 +7,18 @@ trunk nets moved to a leaf of their tree, and the base's pending rows
 cleared.  The flow took 89 min (partly beside a CI run and the ECO trial of
 run 19).
 
+The sign-off command reported SIGNOFF FAIL with 26 checks passed, drc,
+lvs, ir (VSS 0.24%, VDD 0.16%), equiv, routing, antenna, gatesim, clocks,
+crossings and mutants among them, and slack and electrical failed.  The
+own checks ran after it: check-final, clock-tree, scan-sim, xsim and
+xsim-netlist passed, and prove-mutants failed.  Its last bad input (unpack
+word 8's gate clock inverted) had no verdict within 600 s while the
+sign-off command's drc ran beside it; alone it ends in a counterexample in
+about 3 min.  A time-out does not count as the expected failure, so the
+check failed.  Its time-out is now 30 min (``mk/formal.mk``).  The whole
+run took 167 min.  Figures: 34,970 synthesized cells,
+787,187 um2 of cells, 65.3 mW on the workload, hold +0.050 ns.
+
 The tree came out different from run 19's: ``flow/clock_strays.tcl`` moved
 three registers (260, 164 and 158 um from their buffers, to leaves 81, 24
 and 133 um away), and u_memory.g_channel[0].capture_copy was on a leaf this

@@ -2,19 +2,19 @@ name,figure,value
 brno_ist,bench_full_restore_cycles,775
 brno_ist,bench_full_save_cycles,771
 brno_ist,bench_restore_read_to_pin_cycles,5
-brno_ist,cell_area_um2,762754
+brno_ist,cell_area_um2,787187
 brno_ist,core_area_um2,3.93191e+06
 brno_ist,die_area_um2,4.00208e+06
-brno_ist,excepted_endpoints,30
+brno_ist,excepted_endpoints,24
 brno_ist,exceptions,8
-brno_ist,hold_slack_ns,-0.047066
+brno_ist,hold_slack_ns,0.049919
 brno_ist,max_delays_ns,47.52
 brno_ist,period_ns,7.52
-brno_ist,power_mw,64.3577
-brno_ist,setup_slack_ns,-0.18226
-brno_ist,synth_cells,33978
-brno_ist,timed_endpoints,25490
-brno_ist,wire_length_um,4.55354e+06
+brno_ist,power_mw,65.2821
+brno_ist,setup_slack_ns,-0.041895
+brno_ist,synth_cells,34970
+brno_ist,timed_endpoints,25627
+brno_ist,wire_length_um,4.51151e+06
 brno_ist_eco,bench_full_restore_cycles,775
 brno_ist_eco,bench_full_save_cycles,771
 brno_ist_eco,bench_restore_read_to_pin_cycles,5

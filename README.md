@@ -34,21 +34,24 @@ capacitance, and failed on stale pending rows and one clock pin, which run
 | Target | Specification | Base, 7.52 ns (run 20) | Base, 7.52 ns (run 19) |
 |---|---|---|---|
 | Setup, slow corner | 0 | -0.042 ns, 1 endpoint | +0.041 ns |
-| Hold, every corner and mode | 0 | +0.068 ns | +0.004 ns |
+| Hold, every corner and mode | 0 | +0.050 ns | +0.004 ns |
 | Slew, capacitance, fanout | Liberty's limits | one A_DIN pin at 0.617 ns (limit 0.595) | met |
 | Clock pin slew, typical | 150 ps | met | 181 ps at one pin |
 | Setup at 7.25 ns (ECO start) | 0 after the rounds | -0.312 ns, 19 endpoints | |
 | Full save / restore at L = 768 | at most 784 cycles | 771 / 775 | 771 / 775 |
 | Restore read to chain_si pin | at most 5 cycles | 5 | 5 |
-| Cells | about 31,000 (at most 62,000) | see the run record | 28,280 (sign-off's count) |
+| Cells | about 31,000 (at most 62,000) | 34,970 synthesized, 787,187 um2 | 28,280 (sign-off's count) |
+| Static IR drop | 2% per rail | 0.24% (VSS), 0.16% (VDD) | not run |
+| DRC, LVS | clean | clean | not run |
+| Power (workload) | | 65.3 mW | |
 | Die | 4:3, 1,732.5 x 2,310 um | unchanged | unchanged |
 | Equivalence, routing, antenna, gatesim | proved, clean | passed | passed |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% / 100%; passed | 100% / 100%; passed |
 
 The figures come from `runs/20_stray_sinks.rst` and
-`runs/19_tree_stage_margin.rst`.  Run 20's drc, lvs and ir were still
-running when this was written; run 17 is the last run with all three clean
-(IR 0.26%).
+`runs/19_tree_stage_margin.rst`, and run 20's sign-off figures are in
+`runs/signoff.csv` (rows `brno_ist`).  The `brno_ist_eco` rows there are
+from run 17's trial round.
 
 What is closed: the specification and interface (doc/), the review table
 (with the review of the select copies), the reference model, the RTL with
@@ -68,7 +71,9 @@ and the integration notes (doc/integration.rst).
 What is open, each in `signoff/pending` or listed here:
 
 - The base's last setup endpoint and A_DIN[46] transition of run 20, then
-  its netlist freeze.
+  its netlist freeze.  Run 20's own check prove-mutants failed because one
+  bad input had no verdict in 600 s beside the sign-off command's drc; the
+  time-out is now 30 min, and the other own checks passed.
 - The 138 MHz revision on a signed-off base, the release run and release
   1.0.  ECO round 1 runs by sizing, pin swaps and cloning; on run 19's base
   it read +0.161 ns at 7.25 ns on its own timing (9 resized, 21 rewired).
