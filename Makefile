@@ -44,7 +44,9 @@ final: sram-libs restamp stale-floorplan stale-place stale-cts stale-route
 # The first pass times its new cells' nets on estimates until they are
 # routed. On the first build of this stage they then read 0.24 ns worse in
 # setup and 0.12 ns worse in hold, so a second pass repairs what the first
-# route left. The last database takes the place of 5_route.odb, from which
+# route left. The first pass repairs setup to 0.3 ns, the margin of the tree
+# stage, and the second to 0.2 ns, above the 0.12 ns that run 20's second
+# pass lost once routed. The last database takes the place of 5_route.odb, from which
 # the flow's final stage starts.
 .PHONY: route-repair
 route-repair: $(RESULTS)/5_5_repair.odb
@@ -53,11 +55,13 @@ REPAIR_SCRIPTS = flow/route_repair.tcl flow/incremental_route.tcl flow/macro_out
 
 $(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_fillcell.odb $(REPAIR_SCRIPTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
-	  REPAIR_INPUT=5_3_fillcell.odb REPAIR_OUTPUT=5_4_repair.odb
+	  REPAIR_INPUT=5_3_fillcell.odb REPAIR_OUTPUT=5_4_repair.odb \
+	  REPAIR_SETUP_MARGIN=0.3 REPAIR_HOLD_MARGIN=0.08
 
 $(RESULTS)/5_5_repair.odb: $(RESULTS)/5_4_repair.odb $(REPAIR_SCRIPTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_5_repair \
-	  REPAIR_INPUT=5_4_repair.odb REPAIR_OUTPUT=5_5_repair.odb
+	  REPAIR_INPUT=5_4_repair.odb REPAIR_OUTPUT=5_5_repair.odb \
+	  REPAIR_SETUP_MARGIN=0.2 REPAIR_HOLD_MARGIN=0.08
 	cp $@ $(RESULTS)/5_route.odb
 
 # Keep the built stages of a fresh checkout whose inputs are unchanged

@@ -148,3 +148,121 @@ proc brno_buffer_macro_inputs {reach_um cell {tag min}} {
     $added $seen $reach_um $added]
   return $added
 }
+
+# Tell whether a cell is among the flow's DONT_USE_CELLS patterns
+proc brno_is_dont_use {cell_name} {
+  if {![info exists ::env(DONT_USE_CELLS)]} {
+    return 0
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $cell_name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Read the tightest input transition limit of the macros' slow Liberty
+proc brno_macro_slew_limit {} {
+  set limit {}
+  foreach lib $::env(ADDITIONAL_LIBS) {
+    set in [open $lib]
+    set text [read $in]
+    close $in
+    foreach {all value} [regexp -all -inline {max_transition\s*:\s*"?([0-9.eE+-]+)"?\s*;} $text] {
+      if {$limit eq {} || $value < $limit} {
+        set limit $value
+      }
+    }
+  }
+  if {$limit eq {}} {
+    utl::error FLW 944 "macro_outputs: no max_transition in $::env(ADDITIONAL_LIBS)"
+  }
+  return $limit
+}
+
+# Size up the drivers of macro inputs whose transition nears the limit
+# A net that the routed repair changes is timed on its placed length until it
+# is routed again, and its routed wire can be much longer. On run 20 the
+# second repair pass gave the sg13g2_sdfrbp_1 write register of an A_DIN pin
+# a second load 200 um away; its transition read below 80% of the pin's
+# 0.595 ns limit on the estimate and 0.617 ns once routed. Each driver of a
+# macro input whose transition is above the given fraction of the limit goes
+# to the next drive strength of its function, up to three steps, so that a
+# routed wire half as long again still meets the limit.
+proc brno_size_macro_drivers {fraction} {
+  set block [ord::get_db_block]
+  set limit [brno_macro_slew_limit]
+  set target [expr {$fraction * $limit}]
+  set resized 0
+  set seen 0
+  set left {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set driver "NULL"
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set dinst [$driver getInst]
+      if {[string match -nocase "*tie*" [[$dinst getMaster] getName]]} {
+        continue
+      }
+      incr seen
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin [get_pins $name]
+      if {[llength $pin] != 1} {
+        utl::error FLW 945 "macro_outputs: no timing pin for $name"
+      }
+      for {set step 0} {$step < 3} {incr step} {
+        set slew [get_property $pin slew_max]
+        if {$slew <= $target} {
+          break
+        }
+        set master [[$dinst getMaster] getName]
+        if {![regexp {^(.*)_([0-9]+)$} $master -> function size]} {
+          break
+        }
+        set bigger {}
+        foreach cell [get_lib_cells ${function}_*] {
+          set cell_name [get_name $cell]
+          if {[regexp "^[string map {. \\.} $function]_(\[0-9\]+)\$" $cell_name -> other]
+              && $other > $size && ![brno_is_dont_use $cell_name]
+              && ($bigger eq {} || $other < [lindex $bigger 0])} {
+            set bigger [list $other $cell_name]
+          }
+        }
+        if {$bigger eq {}} {
+          break
+        }
+        puts [format "macro_outputs: %s at %.3f ns, %s %s to %s" $name $slew [$dinst getName] $master [lindex $bigger 1]]
+        replace_cell [$dinst getName] [lindex $bigger 1]
+        incr resized
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $target} {
+        lappend left [format "%s %.3f ns" $name $slew]
+      }
+    }
+  }
+  puts [format "macro_outputs: %d driven macro inputs, %d drivers sized up, %d left above %.3f ns" \
+    $seen $resized [llength $left] $target]
+  foreach entry $left {
+    puts "macro_outputs: left above: $entry"
+  }
+  return $resized
+}

@@ -66,15 +66,25 @@ foreach corner $::env(CORNERS) {
 repair_design_helper
 
 # Repair setup and hold with margins for the new wires
-# Hold repaired to 0.08 ns read 0.041 ns once the touched nets were routed,
-# and the flow's margin of 0.05 ns would leave too little.
-set ::env(SETUP_SLACK_MARGIN) 0.05
-set ::env(HOLD_SLACK_MARGIN) 0.08
+# Each pass gets its margins from the make target. Hold repaired to 0.08 ns
+# read 0.041 ns once the touched nets were routed, and the flow's margin of
+# 0.05 ns would leave too little. Setup repaired to 0.05 ns lost up to
+# 0.12 ns once routed: on run 20 the second pass met +0.077 ns on its own
+# timing and read -0.045 ns after its route, since a changed net is timed on
+# its placed length without the slow corner's extraction factor or the
+# router's detours. The first pass also builds the headroom that the 7.25 ns
+# revision needs from the base.
+set ::env(SETUP_SLACK_MARGIN) $::env(REPAIR_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(REPAIR_HOLD_MARGIN)
+puts "route_repair: setup margin $::env(SETUP_SLACK_MARGIN) ns, hold margin $::env(HOLD_SLACK_MARGIN) ns"
 repair_timing_helper
 
 # Buffer macro outputs that the repair left driving far
 source [file join [file dirname [info script]] macro_outputs.tcl]
 brno_buffer_macro_outputs 150 sg13g2_buf_4 mout_[file tail $repair_stem]
+
+# Size up the drivers of macro inputs near their transition limit
+brno_size_macro_drivers 0.7
 
 # Legalize the new and resized cells around the unchanged ones
 set locked [brno_lock_unchanged $block $note]
