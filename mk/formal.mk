@@ -5,7 +5,8 @@ FORMAL_PROOFS = $(wildcard tests/formal/*.json)
 # of run 20 had no verdict in 600 s, so every proof gets 30 min.
 FORMAL_TIMEOUT = 1800
 FORMAL_CASES = tests/cases/formal_restore_end_early.json tests/cases/formal_corrected_words_unreset.json \
-  tests/cases/formal_unpack_gate_last_slice.json
+  tests/cases/formal_unpack_gate_last_slice.json tests/cases/formal_unpack_miter_last_slice.json \
+  tests/cases/formal_restore_timing_early_read.json tests/cases/formal_main_reset_early_unlisted.json
 
 .PHONY: prove-mutants
 
