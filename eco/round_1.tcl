@@ -17,15 +17,27 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
 }
 
-# Repair setup on the worst paths at 7.25 ns
-# The changed nets are timed on estimated wires until they are routed. On the
-# base of run 14 a margin of 0.05 ns read +0.105 ns here and -0.002 ns at
-# sign-off, so the margin is 0.15 ns. Buffering is left out: on the base of
-# run 19 the resizer's buffer trees came from the global routes that the
-# incremental router reads back, one of them reached only one of its three
-# pins, and repair_timing stopped (RSZ-0074).
-repair_timing -setup -setup_margin 0.15 -max_utilization 60 -skip_buffering -verbose
-eco_report "after setup repair"
+# Size the worst paths at 7.25 ns on the routed wires
+# The resizer times every net that it changes on an estimate of its placed
+# length, which misses the router's detours and the slow corner's extraction
+# factor. On run 21's base a round of pin swaps and sizing read -0.067 ns
+# before and +0.159 ns after on its own timing, and -0.081 ns at sign-off.
+# Sizing keeps every wire, so after each pass the extracted wires are read
+# again and the pass is judged on them. Pin swaps, cloning, buffering and
+# buffer removal change the wires and are left out. The target leaves
+# 0.08 ns for the reroute of the resized cells' nets.
+set target 0.08
+for {set pass 1} {$pass <= 6} {incr pass} {
+  repair_timing -setup -setup_margin [expr {$target + 0.04}] -max_utilization 60 \
+    -skip_buffering -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+  }
+  eco_report "after sizing pass $pass, on the extracted wires"
+  if {[sta::worst_slack -max -corner slow] >= $target} {
+    break
+  }
+}
 
 # Repair hold where the resized cells took it below the margin
 # A margin of 0.03 ns has been enough at sign-off on this kit, and a wider one
