@@ -9,9 +9,12 @@ outline, pins and function: the base revision at 7.52 ns and the ECO
 revision at 7.25 ns, which is the base's routed database changed by timing
 ECO rounds.
 
-The figures below were measured on run 14, the routed base database, and are
-marked with it.  They will be measured again on the final databases.  Run 14
-is not signed off (see `Known limits and pending items`_).
+Every measured figure below comes from the final databases and is marked
+with its source.  Run 21 is the base revision's database, which the
+sign-off command passed at 7.52 ns.  ECO round 1 is the ECO revision, in
+which five buffers of run 21's routed database were resized, and the
+sign-off command passed it at 7.25 ns.  Neither revision is released yet
+(see `Known limits and pending items`_).
 
 
 Views
@@ -59,9 +62,11 @@ database that sign-off extracted is byte for byte the one being delivered.
 The block's constraints name the register at the mean clock arrival as the
 ``-reference_pin`` of every port delay, so they are read with the block's
 netlist.  Read together with the slow SPEF, the netlist and the functional
-constraints of run 14 give a worst setup slack of -0.313 ns, the figure that
-sign-off reported.  The timing models count from the clock edge at the port
-instead, as described under `Timing models`_.
+constraints of run 21 give a worst setup slack of +0.206 ns and a worst hold
+slack of +0.153 ns, the figures that sign-off reported at that corner.  The
+views of ECO round 1 give +0.163 ns and +0.153 ns at 7.25 ns.  The
+timing models count from the clock edge at the port instead, as described
+under `Timing models`_.
 
 
 Outline and pins
@@ -79,7 +84,7 @@ the layer below.
    * - Edge
      - Pins
      - Layer
-     - Position (run 14)
+     - Position (run 21)
    * - East
      - chain_so[255:0], chain_si[255:0], chain_se, capture_req,
        capture_ack (515)
@@ -110,16 +115,21 @@ no routing channel, so its pins must meet these at the same heights on
 Metal3.  The other edges are in the same file.
 
 ``make handoff`` reads the abstract back and fails unless every pin stands
-on its edge in the order of that file.  The abstract obstructs Metal1 to
-TopMetal1 over the whole outline, so you cannot route across the block
-below TopMetal2.
+on its edge in the order of that file.  Run 21's abstract read back with
+664 signal pins in that order on the edges and layers above, and with 11
+VDD and 11 VSS straps on TopMetal1.  ECO round 1 keeps the ports, pins, pin
+order and outline of run 21, which its sign-off holds in its frozen check,
+and its abstract is byte for byte the same file as run 21's.
+The abstract obstructs Metal1 to TopMetal1 over the whole outline, so you
+cannot route across the block below TopMetal2.
 
 
 Power
 -----
 
-The block's supply pins are its TopMetal1 straps, which run upright over the
-core height (y = 11.12 to 2,302.24 um), 2.2 um wide.
+The block's supply pins are its TopMetal1 straps, 2.2 um wide, which run
+upright over the core height (VDD from y = 11.12 to 2,302.24 um, VSS from
+y = 10.71 to 2,302.65 um).
 
 .. list-table::
    :header-rows: 1
@@ -149,23 +159,28 @@ leaves you 1.5% (18 mV) from your supply to the feed points.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 30 30
+   :widths: 14 18 24 24 20
 
    * - Rail
      - Block's share
-     - Measured (run 14)
+     - Measured (run 21)
+     - Measured (ECO round 1)
      - Left to the chip
    * - VDD
      - 0.5% (6 mV)
-     - 0.16% (1.94 mV)
+     - 0.15% (1.78 mV)
+     - 0.15% (1.85 mV)
      - 1.5% (18 mV)
    * - VSS
      - 0.5% (6 mV)
-     - 0.30% (3.57 mV)
+     - 0.26% (3.16 mV)
+     - 0.27% (3.28 mV)
      - 1.5% (18 mV)
 
 The measured drop is the sign-off's static analysis under the save/restore
-workload, at 64.4 mW, at the feed points above.
+workload, with ideal supplies at the 165 feed points of each net described
+above (15 on each strap).  The workload draws 65.5 mW in run 21 at 7.52 ns
+and 68.0 mW in ECO round 1 at 7.25 ns.
 
 TopMetal2 belongs to the chip, and the block has no shape on it.  Metal fill
 and the density rules are also the chip's: the block's GDS holds no fill, and
@@ -194,14 +209,21 @@ Clocks
        dft_test_mode at 1
 
 clk and axi_clk are synchronous, and the paths between them are timed in one
-clk period.  Deliver both to their pins with the same insertion delay, since
-the block's axi_clk tree is balanced to the mean of its clk tree.
+clk period.  Deliver both to their pins with their rising edges aligned, as
+the block's constraints define them.  On the final wires the block's two
+trees are not balanced.  In run 21 the axi_clk registers are clocked
+0.340 ns before the clk mean at the slow corner and 0.111 ns before it at
+the fast corner, and the paths between the two domains passed sign-off with
+this offset.
 
-The port budgets count from the mean clock arrival at the block's
-registers.  Balance your tree so that this mean lines up with the cluster's
-registers, using the mean below as the insertion delay of the block's clock
-pin.  The arrivals are measured with ``make clock-tree`` on run 14's final
-database with the sign-off parasitics of each corner.
+Each port budget counts from the mean clock arrival at the block's registers
+of the port's own clock.  Balance your tree so that the clk mean lines up
+with the cluster's registers and the axi_clk mean with your AXI master's,
+using the means below as the insertion delays of the block's clock pins.
+The arrivals were measured by ``scripts/clock_tree.tcl``, the script of
+``make clock-tree``, on run 21's final database with the sign-off
+parasitics of each corner.  The same measurement on ECO round 1 gives the
+same figures to 0.001 ns, because the ECO round did not change the tree.
 
 .. list-table::
    :header-rows: 1
@@ -217,49 +239,54 @@ database with the sign-off parasitics of each corner.
    * - func
      - slow
      - clk
-     - 5,154
-     - 2.708
-     - 3.127
-     - 3.621
+     - 5,292
+     - 2.964
+     - 3.091
+     - 3.312
    * - func
      - slow
      - axi_clk
-     - 105
-     - 3.115
-     - 3.129
-     - 3.146
+     - 115
+     - 2.740
+     - 2.751
+     - 2.786
    * - func
      - fast
      - clk
-     - 5,154
-     - 1.103
-     - 1.295
-     - 1.484
+     - 5,292
+     - 1.217
+     - 1.287
+     - 1.428
    * - func
      - fast
      - axi_clk
-     - 105
-     - 1.287
-     - 1.296
-     - 1.302
+     - 115
+     - 1.165
+     - 1.175
+     - 1.190
    * - shift
      - slow
      - test_clk
-     - 5,259
-     - 3.057
-     - 3.475
-     - 3.970
+     - 5,407
+     - 2.828
+     - 3.065
+     - 3.291
    * - shift
      - fast
      - test_clk
-     - 5,259
-     - 1.224
-     - 1.416
-     - 1.605
+     - 5,407
+     - 1.206
+     - 1.289
+     - 1.433
 
-The 14 SRAM macros are clocked 1.03 to 1.14 ns before the clk mean at the slow
-corner, by design, and are not registers in this table.  The typical corner
-was not measured.
+At the typical corner only the means are known, from the sign-off reports
+of both revisions (1.933 ns for clk, 1.744 ns for axi_clk and 1.918 ns for
+test_clk).  The registers on paths from and to the budgeted ports lie
+within 0.102 ns of their clock's mean in the functional mode and within
+0.237 ns of the test_clk mean in the shift mode, both at the slow corner.
+The 14 SRAM macros are clocked 1.095 to 1.207 ns before the clk mean at the
+slow corner and 0.493 to 0.539 ns before it at the fast corner, by design,
+and are not registers in this table.
 
 
 Resets
@@ -319,8 +346,9 @@ that it saves and restores through the east edge.
      - input and output of chain i, launched and captured on test_clk
 
 Chain i runs from dft_scan_in[i] to dft_scan_out[i] and holds no inversion.
-Every chain stays in one clock domain.  The lengths below were traced in
-run 14's final netlist by ``make scan-sim``, which shifted every chain.
+Every chain stays in one clock domain.  The lengths below are those of
+run 21's final database, and ``make scan-sim`` traced the same lengths in
+its netlist and shifted every chain bit for bit.
 
 .. list-table::
    :header-rows: 1
@@ -329,18 +357,19 @@ run 14's final netlist by ``make scan-sim``, which shifted every chain.
    * - Chains
      - Scan flops each
      - Domain
-   * - 0, 1, 3, 5, 6, 8, 10, 11, 14
-     - 344
+   * - 0, 1, 2, 3, 5, 6, 7, 8, 9, 11, 13, 14
+     - 353
      - main (clk)
-   * - 2, 4, 7, 9, 13, 15
-     - 343
+   * - 4, 10, 15
+     - 352
      - main (clk)
    * - 12
-     - 105
+     - 115
      - AXI (axi_clk)
 
-The 5,259 scan flops take 344 shift cycles for one load, 13.76 us at
-25 MHz.  The SRAM contents are not kept across a scan test.
+The 5,407 scan flops take 353 shift cycles for one load, 14.12 us at
+25 MHz.  In ECO round 1 ``make scan-sim`` traced and shifted the same
+chains.  The SRAM contents are not kept across a scan test.
 
 
 Port budgets
@@ -423,9 +452,9 @@ clock edge at the block's pin and include the insertion delay above.
 
 ``make handoff`` times every model in a wrapper with the same constraints and
 compares each port's worst setup and hold slack with the flat block's.
-Without the 5% derates the models' inputs match the flat block exactly and
-their outputs within 0.054 ns, where the check allows 0.1 ns.  With the
-derates, a model input is optimistic, because the derates shorten the
+In run 21 the models' inputs match the flat block exactly without the 5%
+derates, and their outputs within 0.049 ns, where the check allows 0.1 ns.
+With the derates, a model input is optimistic, because the derates shorten the
 capture clock and lengthen the data path inside the block, and the model's
 scalar setup and hold values carry neither.  The outputs' arcs are cell
 delays, so the chip's derate reaches them.
@@ -440,37 +469,38 @@ delays, so the chip's derate reaches them.
      - Model optimistic by, derated (ns)
    * - func
      - slow
-     - 0.054
-     - 0.220
+     - 0.049
+     - 0.238
    * - func
      - typ
-     - 0.036
-     - 0.138
+     - 0.031
+     - 0.148
    * - func
      - fast
-     - 0.022
-     - 0.092
+     - 0.020
+     - 0.098
    * - shift
      - slow
-     - 0.054
-     - 0.259
+     - 0.049
+     - 0.257
    * - shift
      - typ
-     - 0.036
+     - 0.031
      - 0.159
    * - shift
      - fast
-     - 0.022
+     - 0.020
      - 0.104
 
-The figures are from run 14.  Use the models for the chip's early timing,
-with these margins on the inputs, and time the block flat from its netlist
-and SPEF for sign-off.  Note also the following:
+The figures are from the read-back of run 21's views, and the read-back of
+ECO round 1's views gives the same figures.  Use the models for
+the chip's early timing, with these margins on the inputs, and time the
+block flat from its netlist and SPEF for sign-off.  Note also the following:
 
 - The reset inputs' one-period bound ignores clock latency, which the model
   cannot express.  In the functional mode their model arcs are ordinary setup
-  checks, 1.1 to 2.7 ns looser than the flat bound.  In the shift mode, where
-  no register samples them, they are 0.08 to 0.29 ns looser.
+  checks, 1.1 to 2.8 ns looser than the flat bound.  In the shift mode, where
+  no register samples them, they are 0.11 to 0.29 ns looser.
 - The models list VDD and VSS as inputs without arcs.  Connect them as
   supplies.
 - Setup and hold values are scalars, which do not vary with the input
@@ -490,15 +520,25 @@ Revisions
    * - clk, axi_clk
      - 7.52 ns, 15.04 ns
      - 7.25 ns, 14.5 ns
+   * - Database
+     - run 21
+     - ECO round 1 on run 21
    * - Outline, pins, pin order, power grid, macro placement, function
      - the same in both
      - the same in both
    * - Clock tree
      - the base tree
-     - the same topology
+     - the base tree, unchanged
    * - Standard cells
      - as routed
-     - at most 3% of the instances resized, added or moved
+     - five buffers resized (four sg13g2_buf_1 to sg13g2_buf_2, one
+       sg13g2_buf_2 to sg13g2_buf_4), none added, removed or moved
+   * - Worst setup slack, slow corner
+     - +0.206 ns at 7.52 ns
+     - +0.163 ns at 7.25 ns
+   * - Worst hold slack, fast corner
+     - +0.023 ns
+     - +0.023 ns
    * - GDS, netlist, SPEF, timing models
      - the base's
      - the ECO revision's own
@@ -506,27 +546,45 @@ Revisions
      - port delays at 7.52 ns
      - the same shares of 7.25 ns, setup uncertainty kept at 0.2256 ns
 
-A chip built for the base revision takes the ECO revision without a change to
-its floorplan or grid.  Its clock, your constraints and the block's timing
-views change.
+The slack figures are sign-off's.  Timed at 7.25 ns, run 21 missed setup on
+one endpoint (u_crc.partial[103]) by 0.064 ns.  ECO round 1 resized five
+buffers of 38,867 placed instances, where the ECO rules allow 3% (1,166) to
+be resized, added or moved.  The project's ECO check found the 14 macros in
+their base places and the power grid unchanged.  A chip built for the base
+revision takes the ECO revision without a change to its floorplan or grid.
+Its clock, your constraints and the block's timing views change.
 
 
 Known limits and pending items
 ------------------------------
 
-- Run 14 misses setup at the slow corner at 7.52 ns by 0.313 ns on four
-  endpoints, from the AXI write request (u_axi.req_write) into the main
-  domain's read data register (u_regs.ack_read_data).  It stands in the
-  sign-off's pending list, and an ECO round on the routed database is to
-  repair it.
-- At 7.25 ns run 14 misses setup by 0.583 ns on 12 endpoints.  The ECO
-  revision has not been built yet, so ``make handoff`` fails for it until
-  then.
-- With the sign-off parasitics, six CRC partial-sum registers (u_crc.partial)
-  on the chain_so paths are clocked up to 0.288 ns before the clk mean at the
-  slow corner, where the port budgets allow 0.15 ns (``make clock-tree``,
-  run 14).
+- Run 21 and ECO round 1 passed the sign-off command (SIGNOFF PASS, with 28
+  and 29 checks).  The project's own checks that follow it did not all
+  pass.  On both revisions the clock-tree check failed (next item), and one
+  bad input of the mutant proofs, which must fail, gave no verdict within
+  1,800 s.  Until they pass, the project's sign-off targets do not pass as
+  a whole.
+- The project's clock-tree check fails on run 21 and on ECO round 1, which
+  has the same tree, because one clk tree net (delaynet_17_clk) drives 8 tree
+  cells and 16 antenna diodes.  That is 24 loads against the Liberty fanout
+  limit of 8.  Sign-off's electrical checks passed, since they count antenna
+  diodes as capacitance and not as fanout.  The tree is frozen for the ECO
+  revision, so the net stays as it is.
+- ``make signoff`` runs the clock-tree check on wires estimated from
+  placement.  There the axi_clk mean lies 0.051 ns before the clk mean and
+  passes the check's 0.15 ns band, and the means read 0.21 to 0.50 ns later
+  than under `Clocks`_.  With the sign-off parasitics the axi_clk mean
+  lies 0.340 ns before the clk mean at the slow corner, which fails the band
+  (``scripts/clock_tree.tcl``, run 21 and ECO round 1).  Use the figures
+  under `Clocks`_.
+- The tree's 5% derates cost 0.224 to 0.230 ns on each path whose launch and
+  capture clocks part at the root buffer, 23 of the worst 50 setup paths in
+  run 21 and 22 of 50 in ECO round 1 (``scripts/clock_cost.tcl`` with the
+  sign-off parasitics of the slow corner).  The tree is frozen, so the
+  insertion delay stays as it is.
+- The release run and release 1.0 have not been made.
 - Density was not checked, and the block holds no metal fill.
-- The block's 0.5% share of the static drop is not judged by a check; its
+- The block's 0.5% share of the static drop is not judged by a check.  Its
   sign-off judges the whole 2%.
-- The insertion delay at the typical corner was not measured.
+- At the typical corner only the mean insertion delays are known, not the
+  spread.
