@@ -11,83 +11,97 @@ OpenROAD-flow-scripts: the base revision at 133 MHz (7.52 ns), and later a
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the final database of run 20 (commit 9ba2744): the column
+The picture shows the final database of run 21 (commit 2da6d14): the column
 of twelve data macros on the west edge with its six pin channels, the two
 check macros at the ends of the east region and the TopMetal1 straps.
-`doc/congestion.png` is the global route usage of run 20's clock tree
+`doc/congestion.png` is the global route usage of run 21's clock tree
 database (`make congestion-map`, no overflow; the macros read as full).
 
 ## Status
 
-Neither revision is signed off, and the netlist is not frozen.  Run 20 is
-one `make signoff` on a clean clone of commit 9ba2744 with an empty build
-folder and an empty HOME.  Its sign-off failed on two small items: setup
--0.042 ns at one CRC partial-sum register, and one SRAM A_DIN pin at
-0.617 ns against 0.595 ns.  Both stand in `signoff/pending` with their
-causes.  A sizing round of the ECO stage at 7.52 ns on the same database
-read +0.095 ns with five pin swaps (a trial outside the base's flow), so
-the next change is a final sizing stage of the base, which needs one more
-clean run.  Run 19 (commit 9127bb2) met setup (+0.041 ns), hold, slew and
-capacitance, and failed on stale pending rows and one clock pin, which run
-20 passed.
+The base revision at 7.52 ns is signed off: run 21, one `make signoff` on
+a clean clone of commit 2da6d14 with an empty build folder and an empty
+HOME, ended in SIGNOFF PASS with `signoff/pending` empty (flow 77 min,
+sign-off command 54 min).  **Netlist freeze**: the base's netlist is frozen
+at commit 2da6d14 (RTL, constraints and flow of run 21).  The 138 MHz
+revision is ECO round 1 on run 21's routed database (`eco/round_1.tcl` of
+commit 1fc2efe): five buffers resized, nothing else touched.
+It is signed off too: `make eco-signoff` in the same checkout ended in
+SIGNOFF PASS of the eco variant of the sign-off configuration, which
+holds 7.25 ns and 14.5 ns and compares the revision with the base
+(`[frozen]`).
 
-| Target | Specification | Base, 7.52 ns (run 20) | Base, 7.52 ns (run 19) |
+| Target | Specification | Base, 7.52 ns (run 21) | ECO revision, 7.25 ns (round 1 on run 21) |
 |---|---|---|---|
-| Setup, slow corner | 0 | -0.042 ns, 1 endpoint | +0.041 ns |
-| Hold, every corner and mode | 0 | +0.050 ns | +0.004 ns |
-| Slew, capacitance, fanout | Liberty's limits | one A_DIN pin at 0.617 ns (limit 0.595) | met |
-| Clock pin slew, typical | 150 ps | met | 181 ps at one pin |
-| Setup at 7.25 ns (ECO start) | 0 after the rounds | -0.312 ns, 19 endpoints | |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks |
+| Setup, slow corner | 0 | +0.206 ns | +0.163 ns |
+| Hold, every corner and mode | 0 | +0.023 ns | +0.023 ns |
+| Slew, capacitance, fanout | Liberty's limits | met at sign-off; one clock net over the fanout limit in the own check (below) | same |
+| Setup at 7.25 ns | 0 after the rounds | -0.064 ns, 1 endpoint (ECO start) | +0.163 ns |
 | Full save / restore at L = 768 | at most 784 cycles | 771 / 775 | 771 / 775 |
 | Restore read to chain_si pin | at most 5 cycles | 5 | 5 |
-| Cells | about 31,000 (at most 62,000) | 34,970 synthesized, 787,187 um2 | 28,280 (sign-off's count) |
-| Static IR drop | 2% per rail | 0.24% (VSS), 0.16% (VDD) | not run |
-| DRC, LVS | clean | clean | not run |
-| Power (workload) | | 65.3 mW | |
-| Die | 4:3, 1,732.5 x 2,310 um | unchanged | unchanged |
-| Equivalence, routing, antenna, gatesim | proved, clean | passed | passed |
+| Cells | about 31,000 (at most 62,000) | 34,970 synthesized (28,280 in sign-off's count), 787,811 um2 | 5 resized of 38,867 (0.013%, budget 3%) |
+| Static IR drop | 2% per rail | 0.26% (VSS), 0.15% (VDD) | 0.27% (VSS), 0.15% (VDD) |
+| DRC, LVS | clean | clean | clean |
+| Power (workload) | | 65.5 mW | 68.0 mW |
+| Die | 4:3, 1,732.5 x 2,310 um | met | frozen |
+| Equivalence | proved | passed | passed against the base's netlist |
+| Frozen against the base | logic, pins, outline, tree | | passed; own check (`make eco-check`: macros, grid, budget) passed |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% / 100%; passed | 100% / 100%; passed |
+| Project's own checks after sign-off | pass | scan-sim, xsim, xsim-netlist passed; check-final and clock-tree failed (one clock net fanout); prove-mutants no verdict in 30 min on one bad input | the same as the base's |
 
-The figures come from `runs/20_stray_sinks.rst` and
-`runs/19_tree_stage_margin.rst`, and run 20's sign-off figures are in
-`runs/signoff.csv` (rows `brno_ist`).  The `brno_ist_eco` rows there are
-from run 17's trial round.
+The base figures come from `runs/21_repair_margins.rst` and `runs/signoff.csv`
+(rows `brno_ist`), the revision's from `runs/22_eco_round_1.rst`,
+`runs/eco_rounds.csv` and `runs/signoff.csv` (rows `brno_ist_eco`).  Both
+are from the checkout of run 21 (the revision's round script is commit
+1fc2efe's).
 
-What is closed: the specification and interface (doc/), the review table
-(with the review of the select copies), the reference model, the RTL with
-all 14 macros (with registered copies of the row and fold selects beside
-their loads, which cleared the paths of run 17), the testbench (16 runs,
-100% line and branch coverage, both mutant draws passing, five survivors
-proved unseen by `make prove-mutants`), the constraints of both modes, scan
-in 16 chains, floorplan, pins, grid, shared tie cells (6,971 to 1,107), the
-clock tree with the macro lead (1.07 to 1.17 ns), balanced gated branches
-and no register on a trunk net, routing, the repair stage that routes only
-the nets it touched, the flow's extraction scaled to sign-off's (`make
-correlate`), the ECO round stage with its sign-off variant, its count of
-resized, added, removed, moved and rewired cells and its frozen-layout
-check (`make eco`, `make eco-check`), the hand-off views (`make handoff`)
-and the integration notes (doc/integration.rst).
+What is closed: the specification and interface (doc/), the review table,
+the reference model, the RTL with all 14 macros, the testbench (16 runs,
+100% line and branch coverage, both mutant draws passing, every survivor of
+both draws proved unseen by `make prove-mutants`, one step of the reset
+synchronizer's proof argued from the RTL), the constraints of both modes,
+scan in 16 chains, floorplan, pins, grid, shared tie cells, the clock tree
+with the macro lead (1.09 to 1.18 ns) and balanced gated branches, routing,
+the repair stage that routes only the nets it touched (two passes with
+0.3 and 0.2 ns of setup margin, and sizing of macro input drivers), the
+flow's extraction scaled to sign-off's (`make correlate`: within 6 ps in
+setup and 17 ps in hold on run 21), the base's sign-off and netlist freeze,
+the ECO round stage with its sign-off variant, its count of touched cells
+and its frozen-layout check, the hand-off views (`make handoff`) and the
+integration notes (doc/integration.rst).
 
-What is open, each in `signoff/pending` or listed here:
+What is open:
 
-- The base's last setup endpoint and A_DIN[46] transition of run 20, then
-  its netlist freeze.  Run 20's own check prove-mutants failed because one
-  bad input had no verdict in 600 s beside the sign-off command's drc; the
-  time-out is now 30 min, and the other own checks passed.
-- The 138 MHz revision on a signed-off base, the release run and release
-  1.0.  ECO round 1 runs by sizing, pin swaps and cloning; on run 19's base
-  it read +0.161 ns at 7.25 ns on its own timing (9 resized, 21 rewired).
-  Buffering in the rounds stopped on RSZ-0074 and is left out.
-- `make signoff` builds and signs off only the base; the ECO revision and the
-  hand-off views have their own targets and are not yet part of it.
-- The tree's 5% derates cost about 0.22 ns on each path whose clocks part at
-  the root buffer (`scripts/clock_cost.tcl`, run 15); the insertion delay
-  (3.2 ns at the slow corner) was not shortened.
-- One mutant survivor of the default draw has neither a test nor a proof:
-  the inverted clock of unpack word 7's clock gate (no verdict in 1500 s).
-  The main reset synchronizer's first stage stuck at 1 (`--seed 2`) has a
-  written argument but no proof.  Both are described in
-  tests/formal/mutants.rst, and both draws pass their bars.
+- The project's own clock-tree check fails on run 21: the tree builder's
+  delay net `delaynet_17_clk` drives 8 tree cells and, since global
+  routing's antenna repair, 16 antenna diodes, 24 loads against the
+  Liberty fanout limit of 8.  Sign-off's clocks and electrical checks
+  passed.  The tree is frozen in the ECO, so the revision has the same net;
+  the fix (no diodes on clock nets, or a split after antenna repair) needs
+  a new base.
+- The own check prove-mutants of run 21 (commit 2da6d14) had no verdict
+  within 30 min on one bad input (unpack word 8's inverted gate clock).  With
+  the proofs of commit 2015987, `make prove-mutants` passed in 12 min on a
+  clean clone, that bad input ending in a counterexample in 157 s.
+- The release run and release 1.0 are not made.  `make release`
+  (`scripts/release.sh`) builds the base, signs off both revisions at the
+  release bars side by side, runs the own checks and the hand-off views and
+  compares the manifests; it has run only with a stand-in for make, which
+  showed that a failed step fails the run.  `make signoff` alone builds and
+  signs off only the base; the revision has `make eco-signoff`.
+- The own clock-tree check of `make signoff` times the tree on placement
+  estimates.  On sign-off's wires the axi_clk registers of run 21 are
+  clocked 0.340 ns before the clk mean at the slow corner, outside the
+  check's 0.15 ns band, where the estimate read 0.051 ns; the paths between
+  the domains passed sign-off.  doc/integration.rst gives the insertion
+  delays on sign-off's wires (clk mean 3.091 ns slow, 1.287 ns fast).
+- The clock tree costs 43 of the worst 50 paths at 7.25 ns more than 0.1 ns
+  on run 21 (`scripts/clock_cost.tcl`): up to 0.18 ns of skew, where the CRC
+  partial-sum registers behind their gate arrive early, and about 0.23 ns
+  of derate on paths whose clocks part at the root buffer.  The insertion
+  delay (3.1 ns at the slow corner) was not shortened, since the revision
+  met 7.25 ns by sizing.
 
 Stages of the flow are kept across a fresh checkout when the content of their
 inputs is unchanged (`scripts/restamp.sh`); any change of content makes the
@@ -112,9 +126,10 @@ Python 3.
 | `python3 scripts/path_list.py FOLDER/timing/func/slow_1p08V_125C/sta.tsv` | WNS, TNS and the worst endpoints of a sign-off run |
 | `make picture` | draws doc/layout.png |
 | `make eco`, `make eco-check`, `make eco-signoff` | the 138 MHz revision by ECO rounds from the base's final database, its frozen-layout and budget check, and its sign-off |
+| `make release` | the release run: the base, then both revisions' sign-off at the release bars side by side, the own checks, the hand-off views and a comparison of their manifests with runs/ (`scripts/release.sh`, summary in build/release/summary.tsv) |
 | `make handoff` | the views of each revision (GDS, LEF, netlist, SPEF and Liberty at three corners, SDC of both modes) with a manifest in runs/ |
 | `make correlate` | the flow's slack against sign-off's at sign-off's worst 20 setup and hold endpoints |
-| `make prove-mutants` | the proofs that five mutants can't be seen at the ports (tests/formal/mutants.rst) |
+| `make prove-mutants` | the proofs that the mutant survivors can't be seen at the ports, and their bad inputs (tests/formal/mutants.rst) |
 | `python3 model/make_cases.py` | writes the reference cases in tests/cases |
 
 The block is one flat level, so its timing is already flat: there is no
