@@ -88,7 +88,8 @@ eco-signoff-run:
 	signoff run $(ECO_SIGNOFF_CONFIG) --out $(ECO_SIGNOFF_OUT) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD)
 
 eco-signoff-checks:
-	CLK_PERIOD_NS=$(ECO_PERIOD_NS) $(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(ECO_VARIANT)
+	CLK_PERIOD_NS=$(ECO_PERIOD_NS) $(MAKE) --no-print-directory signoff-checks FLOW_VARIANT=$(ECO_VARIANT) \
+	  SIGNOFF_OUT=$(ECO_SIGNOFF_OUT)
 
 # Add the last round's row to runs/eco_rounds.csv
 eco-row:

@@ -140,9 +140,56 @@ ns, abridged; four hold endpoints have too little wire to fit):
 The factors of 1.12 and 0.945 stay: the flow reads within 6 ps of sign-off
 in setup and within 17 ps in hold on this database.
 
+Clock tree cost at 7.25 ns
+--------------------------
+
+``scripts/clock_cost.tcl`` on this database with sign-off's slow SPEF
+(``COST_PERIOD=7.25 COST_COUNT=50``): 43 of the worst 50 paths lose more than
+0.1 ns to the tree.  The cost is the late launch arrival less the early
+capture arrival and the reconvergence credit, split into skew and what the
+5% derates add (ns):
+
+.. code-block:: text
+
+      slack  launch capture  credit    skew  derate    cost  endpoint                  common pin
+     -0.064   3.335   2.838   0.086   0.183   0.228   0.411  u_crc.partial[103]/D      clock_root_buffer/X
+      0.031   3.335   2.868   0.086   0.151   0.230   0.380  u_crc.partial[105]/D      clock_root_buffer/X
+      0.094   3.237   2.897   0.086   0.027   0.227   0.254  u_memory.g_check[1].write_data[5]/D  clock_root_buffer/X
+      0.236   3.253   2.925   0.222   0.013   0.092   0.105  u_sequencer.expected[17]/D  clkbuf_1_0_1_clk_main_regs/X
+
+The fold copies' paths part from their capture clocks at the root buffer,
+so the derates act on about 2.3 ns of each side, and the CRC partial-sum
+registers behind their clock gate arrive 0.15 to 0.18 ns before the fold
+copies that launch into them.  The gate balance of the tree stage had put
+that gate 0.06 ns from the ungated mean on placement estimates.  The tree
+was not rebuilt: the ECO met 7.25 ns by sizing, and a shorter insertion
+delay needs a new base.
+
 Not checked or open
 -------------------
 
 The project's own checks of ``make signoff`` ran after the command and are
-listed in the README.  The tree's 5% derates on paths that part at the root
-buffer were not reduced.
+listed in the README: scan-sim, xsim and xsim-netlist passed, and
+check-final, clock-tree and prove-mutants failed.  The clock-tree check
+(also part of check-final) found ``delaynet_17_clk``, a net of the tree
+builder's delay chain, with 24 loads against the Liberty fanout limit of
+8: 8 tree cells and 16 sg13g2_antennanp diodes that global routing's
+antenna repair put on it.  Sign-off's clocks and electrical checks passed.
+prove-mutants had no verdict within 1800 s on its bad input
+``formal_unpack_gate_last_slice`` (unpack word 8's inverted gate clock),
+which must end in a counterexample; the other bad inputs and all proofs
+passed.  With the proofs of commit 2015987, which rebuilt the miter
+scripts, ``make prove-mutants`` on a clean clone passed in 12 min and that
+input ended in a counterexample in 157 s.
+
+The clock-tree check timed the tree on placement estimates.  Run again on
+sign-off's SPEF (``make clock-tree CLOCK_SPEF_slow=... CLOCK_SPEF_fast=...``,
+which ``make signoff`` now does), it also fails the axi_clk band:
+
+.. code-block:: text
+
+   mode   corner parasitics clock      min    mean     max    skew   lead           port_off fanout result
+   func   slow   spef       clk        2.964  3.091   3.312  0.348  1.095..1.207   0.102    24     FAIL (2)
+   func   slow   spef       axi_clk    2.740  2.751   2.786  0.045  -              0.102    24     FAIL (2)
+   func   fast   spef       clk        1.217  1.287   1.428  0.212  0.493..0.539   0.067    24     FAIL (1)
+   clock_tree: FAIL axi_clk mean: -0.340 ns from the clk mean, band 0.15 ns

@@ -90,12 +90,13 @@ What is open:
   compares the manifests; it has run only with a stand-in for make, which
   showed that a failed step fails the run.  `make signoff` alone builds and
   signs off only the base; the revision has `make eco-signoff`.
-- The own clock-tree check of `make signoff` times the tree on placement
-  estimates.  On sign-off's wires the axi_clk registers of run 21 are
-  clocked 0.340 ns before the clk mean at the slow corner, outside the
-  check's 0.15 ns band, where the estimate read 0.051 ns; the paths between
-  the domains passed sign-off.  doc/integration.rst gives the insertion
-  delays on sign-off's wires (clk mean 3.091 ns slow, 1.287 ns fast).
+- The own clock-tree check of runs 21 and ECO round 1 timed the tree on
+  placement estimates.  It now reads sign-off's SPEF, and on run 21's
+  routed wires it fails the axi_clk band too: the axi_clk registers are
+  clocked 0.340 ns before the clk mean at the slow corner (band 0.15 ns),
+  where the estimate read 0.051 ns.  The paths between the domains passed
+  sign-off.  doc/integration.rst gives the insertion delays on sign-off's
+  wires (clk mean 3.091 ns slow, 1.287 ns fast).
 - The clock tree costs 43 of the worst 50 paths at 7.25 ns more than 0.1 ns
   on run 21 (`scripts/clock_cost.tcl`): up to 0.18 ns of skew, where the CRC
   partial-sum registers behind their gate arrive early, and about 0.23 ns
