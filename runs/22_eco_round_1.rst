@@ -108,3 +108,10 @@ prove-mutants, which reads only the RTL and ran the proofs of commit
 2da6d14 in this checkout, again had no verdict within 1800 s on the bad
 input ``formal_unpack_gate_last_slice``.  The first attempt's hold figure
 was not kept, since its sign-off run was stopped and its log replaced.
+
+As a trial of the release bars, not the release run, ``signoff run --release``
+on the existing outputs in the same checkout passed for both revisions:
+``SIGNOFF PASS brno_ist: 29 passed`` and ``SIGNOFF PASS brno_ist_eco: 30
+passed``, with faults, levels and rebuilt not applicable and the lock not
+compared (the checkout lay outside the project's folder).  The record check
+found every main figure within 2% of ``runs/signoff.csv``.

@@ -89,7 +89,11 @@ What is open:
   release bars side by side, runs the own checks and the hand-off views and
   compares the manifests; it has run only with a stand-in for make, which
   showed that a failed step fails the run.  `make signoff` alone builds and
-  signs off only the base; the revision has `make eco-signoff`.
+  signs off only the base; the revision has `make eco-signoff`.  As a
+  trial, not the release run, `signoff run --release` on the existing
+  outputs of run 21 and ECO round 1 passed (29 and 30 checks, record
+  within 2% of `runs/signoff.csv`); the lock was not compared there, since
+  that checkout lay outside the project's folder.
 - The own clock-tree check of runs 21 and ECO round 1 timed the tree on
   placement estimates.  It now reads sign-off's SPEF, and on run 21's
   routed wires it fails the axi_clk band too: the axi_clk registers are
