@@ -9,12 +9,13 @@ outline, pins and function: the base revision at 7.52 ns and the ECO
 revision at 7.25 ns, which is the base's routed database changed by timing
 ECO rounds.
 
-Every measured figure below comes from the final databases and is marked
-with its source.  Run 21 is the base revision's database, which the
-sign-off command passed at 7.52 ns.  ECO round 1 is the ECO revision, in
-which five buffers of run 21's routed database were resized, and the
-sign-off command passed it at 7.25 ns.  Neither revision is released yet
-(see `Known limits and pending items`_).
+Every measured figure below comes from the final databases of release
+1.0, the release run (run 23) of commit 992bb0f, which built both revisions
+from a clean checkout.  Its base revision passed the sign-off command at
+7.52 ns and its ECO revision, ECO round 1 on that base's routed database,
+passed it at 7.25 ns, both at the release bars.  The delivered views are the
+ones listed in ``runs/handoff_base.manifest`` and
+``runs/handoff_eco.manifest``.
 
 
 Views
@@ -62,9 +63,10 @@ database that sign-off extracted is byte for byte the one being delivered.
 The block's constraints name the register at the mean clock arrival as the
 ``-reference_pin`` of every port delay, so they are read with the block's
 netlist.  Read together with the slow SPEF, the netlist and the functional
-constraints of run 21 give a worst setup slack of +0.206 ns and a worst hold
-slack of +0.153 ns, the figures that sign-off reported at that corner.  The
-views of ECO round 1 give +0.163 ns and +0.153 ns at 7.25 ns.  The
+constraints of release 1.0's base give a worst setup slack of +0.207 ns and
+a worst hold slack of +0.113 ns, the figures that sign-off reported at that
+corner.  The views of its ECO revision give +0.129 ns and +0.113 ns at
+7.25 ns.  The
 timing models count from the clock edge at the port instead, as described
 under `Timing models`_.
 
@@ -84,7 +86,7 @@ the layer below.
    * - Edge
      - Pins
      - Layer
-     - Position (run 21)
+     - Position (release 1.0)
    * - East
      - chain_so[255:0], chain_si[255:0], chain_se, capture_req,
        capture_ack (515)
@@ -115,11 +117,12 @@ no routing channel, so its pins must meet these at the same heights on
 Metal3.  The other edges are in the same file.
 
 ``make handoff`` reads the abstract back and fails unless every pin stands
-on its edge in the order of that file.  Run 21's abstract read back with
-664 signal pins in that order on the edges and layers above, and with 11
-VDD and 11 VSS straps on TopMetal1.  ECO round 1 keeps the ports, pins, pin
-order and outline of run 21, which its sign-off holds in its frozen check,
-and its abstract is byte for byte the same file as run 21's.
+on its edge in the order of that file.  Release 1.0's abstract read back
+with 664 signal pins in that order on the edges and layers above, and with
+11 VDD and 11 VSS straps on TopMetal1.  The ECO revision keeps the ports,
+pins, pin order and outline of the base, which its sign-off holds in its
+frozen check, and its abstract is byte for byte the same file as the
+base's.
 The abstract obstructs Metal1 to TopMetal1 over the whole outline, so you
 cannot route across the block below TopMetal2.
 
@@ -163,24 +166,24 @@ leaves you 1.5% (18 mV) from your supply to the feed points.
 
    * - Rail
      - Block's share
-     - Measured (run 21)
-     - Measured (ECO round 1)
+     - Measured (base)
+     - Measured (ECO)
      - Left to the chip
    * - VDD
      - 0.5% (6 mV)
-     - 0.15% (1.78 mV)
-     - 0.15% (1.85 mV)
+     - 0.16% (1.93 mV)
+     - 0.17% (2.00 mV)
      - 1.5% (18 mV)
    * - VSS
      - 0.5% (6 mV)
-     - 0.26% (3.16 mV)
-     - 0.27% (3.28 mV)
+     - 0.21% (2.56 mV)
+     - 0.22% (2.66 mV)
      - 1.5% (18 mV)
 
 The measured drop is the sign-off's static analysis under the save/restore
 workload, with ideal supplies at the 165 feed points of each net described
-above (15 on each strap).  The workload draws 65.5 mW in run 21 at 7.52 ns
-and 68.0 mW in ECO round 1 at 7.25 ns.
+above (15 on each strap).  The workload draws 65.2 mW in the base at
+7.52 ns and 67.7 mW in the ECO revision at 7.25 ns.
 
 TopMetal2 belongs to the chip, and the block has no shape on it.  Metal fill
 and the density rules are also the chip's: the block's GDS holds no fill, and
@@ -210,20 +213,19 @@ Clocks
 
 clk and axi_clk are synchronous, and the paths between them are timed in one
 clk period.  Deliver both to their pins with their rising edges aligned, as
-the block's constraints define them.  On the final wires the block's two
-trees are not balanced.  In run 21 the axi_clk registers are clocked
-0.340 ns before the clk mean at the slow corner and 0.111 ns before it at
-the fast corner, and the paths between the two domains passed sign-off with
-this offset.
+the block's constraints define them.  On the final wires of release 1.0
+the axi_clk registers are clocked 0.102 ns after the clk mean at the slow
+corner and 0.039 ns after it at the fast corner.
 
 Each port budget counts from the mean clock arrival at the block's registers
 of the port's own clock.  Balance your tree so that the clk mean lines up
 with the cluster's registers and the axi_clk mean with your AXI master's,
 using the means below as the insertion delays of the block's clock pins.
 The arrivals were measured by ``scripts/clock_tree.tcl``, the script of
-``make clock-tree``, on run 21's final database with the sign-off
-parasitics of each corner.  The same measurement on ECO round 1 gives the
-same figures to 0.001 ns, because the ECO round did not change the tree.
+``make clock-tree``, on the base's final database with the sign-off
+parasitics of each corner.  The same measurement on the ECO revision gives
+the same figures to 0.001 ns, because the ECO round did not change the
+tree.
 
 .. list-table::
    :header-rows: 1
@@ -240,52 +242,52 @@ same figures to 0.001 ns, because the ECO round did not change the tree.
      - slow
      - clk
      - 5,292
-     - 2.964
-     - 3.091
-     - 3.312
+     - 2.669
+     - 2.853
+     - 3.063
    * - func
      - slow
      - axi_clk
      - 115
-     - 2.740
-     - 2.751
-     - 2.786
+     - 2.944
+     - 2.955
+     - 2.997
    * - func
      - fast
      - clk
      - 5,292
-     - 1.217
-     - 1.287
-     - 1.428
+     - 1.116
+     - 1.194
+     - 1.360
    * - func
      - fast
      - axi_clk
      - 115
-     - 1.165
-     - 1.175
-     - 1.190
+     - 1.224
+     - 1.232
+     - 1.253
    * - shift
      - slow
      - test_clk
      - 5,407
-     - 2.828
-     - 3.065
-     - 3.291
+     - 2.945
+     - 3.126
+     - 3.339
    * - shift
      - fast
      - test_clk
      - 5,407
-     - 1.206
-     - 1.289
-     - 1.433
+     - 1.221
+     - 1.297
+     - 1.465
 
 At the typical corner only the means are known, from the sign-off reports
-of both revisions (1.933 ns for clk, 1.744 ns for axi_clk and 1.918 ns for
+of both revisions (1.790 ns for clk, 1.856 ns for axi_clk and 1.946 ns for
 test_clk).  The registers on paths from and to the budgeted ports lie
-within 0.102 ns of their clock's mean in the functional mode and within
-0.237 ns of the test_clk mean in the shift mode, both at the slow corner.
-The 14 SRAM macros are clocked 1.095 to 1.207 ns before the clk mean at the
-slow corner and 0.493 to 0.539 ns before it at the fast corner, by design,
+within 0.131 ns of their clock's mean in the functional mode and within
+0.145 ns of the test_clk mean in the shift mode, both at the slow corner.
+The 14 SRAM macros are clocked 1.067 to 1.261 ns before the clk mean at the
+slow corner and 0.478 to 0.566 ns before it at the fast corner, by design,
 and are not registers in this table.
 
 
@@ -347,7 +349,7 @@ that it saves and restores through the east edge.
 
 Chain i runs from dft_scan_in[i] to dft_scan_out[i] and holds no inversion.
 Every chain stays in one clock domain.  The lengths below are those of
-run 21's final database, and ``make scan-sim`` traced the same lengths in
+the base's final database, and ``make scan-sim`` traced the same lengths in
 its netlist and shifted every chain bit for bit.
 
 .. list-table::
@@ -368,8 +370,8 @@ its netlist and shifted every chain bit for bit.
      - AXI (axi_clk)
 
 The 5,407 scan flops take 353 shift cycles for one load, 14.12 us at
-25 MHz.  In ECO round 1 ``make scan-sim`` traced and shifted the same
-chains.  The SRAM contents are not kept across a scan test.
+25 MHz.  In the ECO revision ``make scan-sim`` traced and shifted the
+same chains.  The SRAM contents are not kept across a scan test.
 
 
 Port budgets
@@ -452,8 +454,9 @@ clock edge at the block's pin and include the insertion delay above.
 
 ``make handoff`` times every model in a wrapper with the same constraints and
 compares each port's worst setup and hold slack with the flat block's.
-In run 21 the models' inputs match the flat block exactly without the 5%
-derates, and their outputs within 0.049 ns, where the check allows 0.1 ns.
+In release 1.0 the models' inputs match the flat block exactly without the
+5% derates, and their outputs within 0.050 ns, where the check allows
+0.1 ns.
 With the derates, a model input is optimistic, because the derates shorten the
 capture clock and lengthen the data path inside the block, and the model's
 scalar setup and hold values carry neither.  The outputs' arcs are cell
@@ -470,37 +473,37 @@ delays, so the chip's derate reaches them.
    * - func
      - slow
      - 0.049
-     - 0.238
+     - 0.253
    * - func
      - typ
-     - 0.031
-     - 0.148
+     - 0.032
+     - 0.156
    * - func
      - fast
      - 0.020
-     - 0.098
+     - 0.103
    * - shift
      - slow
-     - 0.049
-     - 0.257
+     - 0.050
+     - 0.279
    * - shift
      - typ
-     - 0.031
-     - 0.159
+     - 0.032
+     - 0.170
    * - shift
      - fast
      - 0.020
-     - 0.104
+     - 0.111
 
-The figures are from the read-back of run 21's views, and the read-back of
-ECO round 1's views gives the same figures.  Use the models for
+The figures are from the read-back of the base's views, and the read-back
+of the ECO revision's views gives the same figures.  Use the models for
 the chip's early timing, with these margins on the inputs, and time the
 block flat from its netlist and SPEF for sign-off.  Note also the following:
 
 - The reset inputs' one-period bound ignores clock latency, which the model
   cannot express.  In the functional mode their model arcs are ordinary setup
-  checks, 1.1 to 2.8 ns looser than the flat bound.  In the shift mode, where
-  no register samples them, they are 0.11 to 0.29 ns looser.
+  checks, 1.1 to 2.6 ns looser than the flat bound.  In the shift mode, where
+  no register samples them, they are 0.15 to 0.30 ns looser.
 - The models list VDD and VSS as inputs without arcs.  Connect them as
   supplies.
 - Setup and hold values are scalars, which do not vary with the input
@@ -521,8 +524,8 @@ Revisions
      - 7.52 ns, 15.04 ns
      - 7.25 ns, 14.5 ns
    * - Database
-     - run 21
-     - ECO round 1 on run 21
+     - release run 23, base
+     - ECO round 1 on the base of release run 23
    * - Outline, pins, pin order, power grid, macro placement, function
      - the same in both
      - the same in both
@@ -531,14 +534,15 @@ Revisions
      - the base tree, unchanged
    * - Standard cells
      - as routed
-     - five buffers resized (four sg13g2_buf_1 to sg13g2_buf_2, one
-       sg13g2_buf_2 to sg13g2_buf_4), none added, removed or moved
+     - seven cells resized (six sg13g2_buf_1 to sg13g2_buf_2, one
+       sg13g2_nor3_1 to sg13g2_nor3_2) and one antenna diode added by the
+       incremental route, none removed or moved
    * - Worst setup slack, slow corner
-     - +0.206 ns at 7.52 ns
-     - +0.163 ns at 7.25 ns
+     - +0.207 ns at 7.52 ns
+     - +0.129 ns at 7.25 ns
    * - Worst hold slack, fast corner
-     - +0.023 ns
-     - +0.023 ns
+     - +0.039 ns
+     - +0.039 ns
    * - GDS, netlist, SPEF, timing models
      - the base's
      - the ECO revision's own
@@ -546,44 +550,37 @@ Revisions
      - port delays at 7.52 ns
      - the same shares of 7.25 ns, setup uncertainty kept at 0.2256 ns
 
-The slack figures are sign-off's.  Timed at 7.25 ns, run 21 missed setup on
-one endpoint (u_crc.partial[103]) by 0.064 ns.  ECO round 1 resized five
-buffers of 38,867 placed instances, where the ECO rules allow 3% (1,166) to
-be resized, added or moved.  The project's ECO check found the 14 macros in
-their base places and the power grid unchanged.  A chip built for the base
-revision takes the ECO revision without a change to its floorplan or grid.
-Its clock, your constraints and the block's timing views change.
+The slack figures are sign-off's.  Timed at 7.25 ns with sign-off's slow
+parasitics (``scripts/clock_cost.tcl``), the release's base missed setup on
+one endpoint (u_crc.partial[103]) by 0.063 ns.  ECO round 1
+resized seven cells, and the incremental route of the changed nets added
+one antenna diode: 8 of the base's 38,710 instances, where the ECO rules
+allow 3% (1,161) to be resized, added or moved.  The project's ECO check
+found the 14 macros in their base places and the power grid unchanged.  A
+chip built for the base revision takes the ECO revision without a change to
+its floorplan or grid.  Its clock, your constraints and the block's timing
+views change.
 
 
 Known limits and pending items
 ------------------------------
 
-- Run 21 and ECO round 1 passed the sign-off command (SIGNOFF PASS, with 28
-  and 29 checks).  The project's own checks that follow it did not all
-  pass.  On both revisions the clock-tree check failed (next item), and one
-  bad input of the mutant proofs, which must fail, gave no verdict within
-  1,800 s.  Until they pass, the project's sign-off targets do not pass as
-  a whole.
-- The project's clock-tree check fails on run 21 and on ECO round 1, which
-  has the same tree, because one clk tree net (delaynet_17_clk) drives 8 tree
-  cells and 16 antenna diodes.  That is 24 loads against the Liberty fanout
-  limit of 8.  Sign-off's electrical checks passed, since they count antenna
-  diodes as capacitance and not as fanout.  The tree is frozen for the ECO
-  revision, so the net stays as it is.
-- ``make signoff`` runs the clock-tree check on wires estimated from
-  placement.  There the axi_clk mean lies 0.051 ns before the clk mean and
-  passes the check's 0.15 ns band, and the means read 0.21 to 0.50 ns later
-  than under `Clocks`_.  With the sign-off parasitics the axi_clk mean
-  lies 0.340 ns before the clk mean at the slow corner, which fails the band
-  (``scripts/clock_tree.tcl``, run 21 and ECO round 1).  Use the figures
-  under `Clocks`_.
-- The tree's 5% derates cost 0.224 to 0.230 ns on each path whose launch and
-  capture clocks part at the root buffer, 23 of the worst 50 setup paths in
-  run 21 and 22 of 50 in ECO round 1 (``scripts/clock_cost.tcl`` with the
-  sign-off parasitics of the slow corner).  The tree is frozen, so the
-  insertion delay stays as it is.
-- The release run and release 1.0 have not been made.
-- Density was not checked, and the block holds no metal fill.
+- Both revisions of release 1.0 passed the sign-off command at the release
+  bars (SIGNOFF PASS, 30 and 31 checks), and every check of the project's
+  own that follows it passed.  At the release bars the command's DRC did
+  not run the kit's extra rules, which it leaves out above 10,000 cells,
+  and did not check density.  The block holds no metal fill.
+- The flow does not repeat bit for bit.  A rebuild from the same commit
+  gives figures within the sign-off record's 2% but a different placement,
+  tree and views, because two flow scripts order cells by their database
+  handles.  A rebuild therefore does not reproduce the manifests'
+  checksums; the delivered views are the ones whose checksums the
+  manifests list.
+- The tree's 5% derates cost 0.213 to 0.219 ns on each path whose launch
+  and capture clocks part at the root buffer, 20 of the worst 50 setup
+  paths of the base at 7.25 ns and 31 of 50 in the ECO revision
+  (``scripts/clock_cost.tcl`` with the sign-off parasitics of the slow
+  corner).  The tree is frozen, so the insertion delay stays as it is.
 - The block's 0.5% share of the static drop is not judged by a check.  Its
   sign-off judges the whole 2%.
 - At the typical corner only the mean insertion delays are known, not the

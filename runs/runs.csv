@@ -20,3 +20,5 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 20_stray_sinks,2026-12-25,9ba2744,final (signoff),-0.042,-0.042,0.068,0,,
 21_repair_margins,2026-12-25,2da6d14,final (signoff),0.206,0,0.023,0,0,787811
 22_eco_round_1,2026-12-25,1fc2efe,eco round 1 at 7.25 ns (signoff),0.163,0,0.023,0,0,787823
+23_release,2026-12-25,992bb0f,release base (signoff --release),0.207,0,0.039,0,0,785940
+23_release,2026-12-25,992bb0f,release eco round 1 at 7.25 ns (signoff --release),0.129,0,0.039,0,0,785964

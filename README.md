@@ -11,102 +11,110 @@ OpenROAD-flow-scripts: the base revision at 133 MHz (7.52 ns), and later a
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the final database of run 21 (commit 2da6d14): the column
-of twelve data macros on the west edge with its six pin channels, the two
-check macros at the ends of the east region and the TopMetal1 straps.
-`doc/congestion.png` is the global route usage of run 21's clock tree
-database (`make congestion-map`, no overflow; the macros read as full).
+The picture shows the base's final database of release 1.0 (release run 23
+of commit 992bb0f): the column of twelve data macros on the west edge with
+its six pin channels, the two check macros at the ends of the east region
+and the TopMetal1 straps.  `doc/congestion.png` is the global route usage
+of the same run's clock tree database (`make congestion-map`; the flow's
+global route had no overflow; the macros read as full).
 
-## Status
+## Release 1.0
 
-The base revision at 7.52 ns is signed off: run 21, one `make signoff` on
-a clean clone of commit 2da6d14 with an empty build folder and an empty
-HOME, ended in SIGNOFF PASS with `signoff/pending` empty (flow 77 min,
-sign-off command 54 min).  **Netlist freeze**: the base's netlist is frozen
-at commit 2da6d14 (RTL, constraints and flow of run 21).  The 138 MHz
-revision is ECO round 1 on run 21's routed database (`eco/round_1.tcl` of
-commit 1fc2efe): five buffers resized, nothing else touched.
-It is signed off too: `make eco-signoff` in the same checkout ended in
-SIGNOFF PASS of the eco variant of the sign-off configuration, which
-holds 7.25 ns and 14.5 ns and compares the revision with the base
-(`[frozen]`).
+**Release 1.0 is commit 992bb0f**, built and signed off by release run 23:
+one `make release` on a fresh clone of that commit, beside the project, with
+an empty build folder and an empty HOME (2 h 19 min, record in
+`runs/23_release.rst`).  Both revisions passed the sign-off command at the
+release bars with the locked limits compared, and every check of the
+project's own passed; the run's last step, the comparison of the new
+hand-off manifests with the ones committed before (from run 21), failed,
+because the rebuild did not repeat run 21 bit for bit (see below); the release's
+manifests are now the committed ones (`runs/handoff_base.manifest`,
+`runs/handoff_eco.manifest`).  The tag `v1.0` marks the commit that records
+the release; it differs from 992bb0f only in the README, `doc/` and `runs/`.
 
-| Target | Specification | Base, 7.52 ns (run 21) | ECO revision, 7.25 ns (round 1 on run 21) |
+| Target | Specification | Base, 7.52 ns | ECO revision, 7.25 ns |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks |
-| Setup, slow corner | 0 | +0.206 ns | +0.163 ns |
-| Hold, every corner and mode | 0 | +0.023 ns | +0.023 ns |
-| Slew, capacitance, fanout | Liberty's limits | met at sign-off; one clock net over the fanout limit in the own check (below) | same |
-| Setup at 7.25 ns | 0 after the rounds | -0.064 ns, 1 endpoint (ECO start) | +0.163 ns |
+| Sign-off verdict (`signoff run --release`) | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks |
+| Setup, slow corner | 0 | +0.207 ns | +0.129 ns |
+| Hold, every corner and mode | 0 | +0.039 ns | +0.039 ns |
+| Slew, capacitance, fanout | Liberty's limits | met at sign-off and in the own clock-tree check | same |
+| Setup at 7.25 ns | 0 after the rounds | -0.063 ns, 1 endpoint (ECO start) | +0.129 ns |
 | Full save / restore at L = 768 | at most 784 cycles | 771 / 775 | 771 / 775 |
 | Restore read to chain_si pin | at most 5 cycles | 5 | 5 |
-| Cells | about 31,000 (at most 62,000) | 34,970 synthesized (28,280 in sign-off's count), 787,811 um2 | 5 resized of 38,867 (0.013%, budget 3%) |
-| Static IR drop | 2% per rail | 0.26% (VSS), 0.15% (VDD) | 0.27% (VSS), 0.15% (VDD) |
-| DRC, LVS | clean | clean | clean |
-| Power (workload) | | 65.5 mW | 68.0 mW |
+| Cells | about 31,000 (at most 62,000) | 34,970 synthesized, 38,710 instances by the ECO counting rule, 785,940 um2 | 7 resized and 1 antenna diode added, 8 of 38,710 (0.02%, budget 3%) |
+| Static IR drop | 2% per rail | 0.21% (VSS), 0.16% (VDD) | 0.22% (VSS), 0.17% (VDD) |
+| DRC, LVS | clean | clean (kit's extra rules and density not run at the release bars) | same |
+| Power (workload) | | 65.2 mW | 67.7 mW |
 | Die | 4:3, 1,732.5 x 2,310 um | met | frozen |
 | Equivalence | proved | passed | passed against the base's netlist |
 | Frozen against the base | logic, pins, outline, tree | | passed; own check (`make eco-check`: macros, grid, budget) passed |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% / 100%; passed | 100% / 100%; passed |
-| Project's own checks after sign-off | pass | scan-sim, xsim, xsim-netlist passed; check-final and clock-tree failed (one clock net fanout); prove-mutants no verdict in 30 min on one bad input | the same as the base's |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 100% lines, 100% branches; 29 of 30, 19 of 20 | passed in its own run |
+| Project's own checks after sign-off | pass | check-final, clock-tree, scan-sim, xsim, xsim-netlist, prove-mutants passed | the same, all passed |
+| Hand-off views | built and read back | passed | passed |
 
-The base figures come from `runs/21_repair_margins.rst` and `runs/signoff.csv`
-(rows `brno_ist`), the revision's from `runs/22_eco_round_1.rst`,
-`runs/eco_rounds.csv` and `runs/signoff.csv` (rows `brno_ist_eco`).  Both
-are from the checkout of run 21 (the revision's round script is commit
-1fc2efe's).
+Every figure of the table comes from release run 23 of commit 992bb0f:
+the sign-off reports of both revisions, the ECO round's log and
+`make eco-check`, and `scripts/clock_cost.tcl` for the 7.25 ns figure of the
+base (`runs/23_release.rst`, rows 23 of `runs/runs.csv`, the last row of
+`runs/eco_rounds.csv`).  `runs/signoff.csv`, which the sign-off command's
+record check reads, still holds the figures of run 21 and ECO round 1 on
+run 21 (`runs/21_repair_margins.rst`, `runs/22_eco_round_1.rst`); the
+release's figures lie within its 2%.
 
-What is closed: the specification and interface (doc/), the review table,
+## Status
+
+Closed: both revisions and release 1.0.  The base revision at 7.52 ns was
+first signed off by run 21, one `make signoff` on a clean clone of commit
+2da6d14 (SIGNOFF PASS, `signoff/pending` empty).  **Netlist freeze**: the
+base's netlist is frozen at commit 2da6d14 (RTL, constraints and flow); no
+file of rtl/, flow/, the Makefile, design.json or signoff/ has changed
+since.  The 138 MHz revision is ECO round 1 (`eco/round_1.tcl` of commit
+1fc2efe, sizing only) on the base's routed database, signed off with the
+eco variant of the sign-off configuration, which holds 7.25 ns and
+14.5 ns and compares the revision with the base (`[frozen]`).
+
+Also closed: the specification and interface (doc/), the review table,
 the reference model, the RTL with all 14 macros, the testbench (16 runs,
 100% line and branch coverage, both mutant draws passing, every survivor of
 both draws proved unseen by `make prove-mutants`, one step of the reset
 synchronizer's proof argued from the RTL), the constraints of both modes,
 scan in 16 chains, floorplan, pins, grid, shared tie cells, the clock tree
-with the macro lead (1.09 to 1.18 ns) and balanced gated branches, routing,
-the repair stage that routes only the nets it touched (two passes with
-0.3 and 0.2 ns of setup margin, and sizing of macro input drivers), the
-flow's extraction scaled to sign-off's (`make correlate`: within 6 ps in
-setup and 17 ps in hold on run 21), the base's sign-off and netlist freeze,
-the ECO round stage with its sign-off variant, its count of touched cells
-and its frozen-layout check, the hand-off views (`make handoff`) and the
-integration notes (doc/integration.rst).
+with the macro lead (1.07 to 1.26 ns in the release) and balanced gated
+branches, routing, the repair stage that routes only the nets it touched
+(two passes with 0.3 and 0.2 ns of setup margin, and sizing of macro input
+drivers), the flow's extraction scaled to sign-off's (`make correlate`:
+within 6 ps in setup and 17 ps in hold on run 21), the ECO round stage with
+its sign-off variant, its count of touched cells and its frozen-layout
+check, the hand-off views (`make handoff`) and the integration notes
+(doc/integration.rst), which give release 1.0's figures.
 
 What is open:
 
-- The project's own clock-tree check fails on run 21: the tree builder's
-  delay net `delaynet_17_clk` drives 8 tree cells and, since global
-  routing's antenna repair, 16 antenna diodes, 24 loads against the
-  Liberty fanout limit of 8.  Sign-off's clocks and electrical checks
-  passed.  The tree is frozen in the ECO, so the revision has the same net;
-  the fix (no diodes on clock nets, or a split after antenna repair) needs
-  a new base.
-- The own check prove-mutants of run 21 (commit 2da6d14) had no verdict
-  within 30 min on one bad input (unpack word 8's inverted gate clock).  With
-  the proofs of commit 2015987, `make prove-mutants` passed in 12 min on a
-  clean clone, that bad input ending in a counterexample in 157 s.
-- The release run and release 1.0 are not made.  `make release`
-  (`scripts/release.sh`) builds the base, signs off both revisions at the
-  release bars side by side, runs the own checks and the hand-off views and
-  compares the manifests; it has run only with a stand-in for make, which
-  showed that a failed step fails the run.  `make signoff` alone builds and
-  signs off only the base; the revision has `make eco-signoff`.  As a
-  trial, not the release run, `signoff run --release` on the existing
-  outputs of run 21 and ECO round 1 passed (29 and 30 checks, record
-  within 2% of `runs/signoff.csv`); the lock was not compared there, since
-  that checkout lay outside the project's folder.
-- The own clock-tree check of runs 21 and ECO round 1 timed the tree on
-  placement estimates.  It now reads sign-off's SPEF, and on run 21's
-  routed wires it fails the axi_clk band too: the axi_clk registers are
-  clocked 0.340 ns before the clk mean at the slow corner (band 0.15 ns),
-  where the estimate read 0.051 ns.  The paths between the domains passed
-  sign-off.  doc/integration.rst gives the insertion delays on sign-off's
-  wires (clk mean 3.091 ns slow, 1.287 ns fast).
-- The clock tree costs 43 of the worst 50 paths at 7.25 ns more than 0.1 ns
-  on run 21 (`scripts/clock_cost.tcl`): up to 0.18 ns of skew, where the CRC
-  partial-sum registers behind their gate arrive early, and about 0.23 ns
-  of derate on paths whose clocks part at the root buffer.  The insertion
-  delay (3.1 ns at the slow corner) was not shortened, since the revision
-  met 7.25 ns by sizing.
+- The flow does not repeat bit for bit.  The release run built the same
+  sources as run 21 and came within the record's 2%, but its placement,
+  tree and views differ: `flow/channels.tcl` adds the pin channels' cells to
+  their fences in the order of `lsort -unique` on OpenDB handles (memory
+  addresses), and the legalizer follows that order; `flow/tie_share.tcl`
+  sorts tie cells the same way.  Synthesis and every log up to the
+  placement resize were the same as run 21's.  Sorting by name would fix
+  it; that changes the base after its freeze and was left to a later
+  revision.  A rebuild of release 1.0 therefore gives other checksums than
+  its manifests.
+- The tree differs with it.  Run 21's tree failed the project's clock-tree
+  check (delaynet_17_clk with 16 antenna diodes, 24 loads against the
+  fanout limit of 8; axi_clk mean 0.340 ns before the clk mean); the
+  release's tree passed it (fanout up to 8, axi_clk 0.102 ns after).
+  Antenna repair at global routing can still put diodes on a clock net;
+  nothing in the flow keeps them off.
+- The clock tree costs 22 of the worst 50 paths of the release base at
+  7.25 ns more than 0.1 ns (`scripts/clock_cost.tcl`, at most 0.292 ns):
+  about 0.22 ns of derate on the 20 paths whose clocks part at the root
+  buffer.  The insertion delay (2.85 ns at the slow corner) was not
+  shortened, since the revision met 7.25 ns by sizing.
+- At the release bars the sign-off command's DRC leaves out the kit's extra
+  rules (over 10,000 cells) and density; run 21's full `make signoff` ran
+  the extra rules and was clean, but density was never checked here and the
+  block holds no metal fill (the chip's).
 
 Stages of the flow are kept across a fresh checkout when the content of their
 inputs is unchanged (`scripts/restamp.sh`); any change of content makes the
