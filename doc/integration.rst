@@ -567,9 +567,10 @@ Known limits and pending items
 
 - Both revisions of release 1.0 passed the sign-off command at the release
   bars (SIGNOFF PASS, 30 and 31 checks), and every check of the project's
-  own that follows it passed.  At the release bars the command's DRC did
-  not run the kit's extra rules, which it leaves out above 10,000 cells,
-  and did not check density.  The block holds no metal fill.
+  own that follows it passed.  At the release bars the command's DRC
+  leaves out the kit's extra rules above 10,000 cells; a separate DRC run
+  of the same GDS with them passed for both revisions.  Density was not
+  checked, and the block holds no metal fill.
 - The flow does not repeat bit for bit.  A rebuild from the same commit
   gives figures within the sign-off record's 2% but a different placement,
   tree and views, because two flow scripts order cells by their database

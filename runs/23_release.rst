@@ -1,5 +1,5 @@
 Run 23: the release run of release 1.0
-=====================================
+======================================
 
 ``make release`` (``scripts/release.sh``) ran once, in one call, on a fresh
 clone of commit 992bb0f with build/ an empty folder and an empty HOME, and
@@ -51,6 +51,10 @@ listed under ``[[rebuilt]]``, no macro is a hardened block (levels), no
 ``[[fault]]`` is listed, and the base configuration freezes nothing.  At the
 release bars the command's drc did not run the kit's extra rules (over
 10,000 cells) and did not check density; the block holds no metal fill.
+After the release run, ``signoff run signoff/<name>.toml --only drc`` without
+``--release`` (each with its own --out, seven threads, side by side) ran the
+extra rules on the same GDS of both revisions: ``PASS drc 3 of 3 items
+passed`` in 2,009 s (base) and 2,004 s (ECO), density again not checked.
 
 ECO round 1 in the release
 --------------------------

@@ -43,7 +43,7 @@ the release; it differs from 992bb0f only in the README, `doc/` and `runs/`.
 | Restore read to chain_si pin | at most 5 cycles | 5 | 5 |
 | Cells | about 31,000 (at most 62,000) | 34,970 synthesized, 38,710 instances by the ECO counting rule, 785,940 um2 | 7 resized and 1 antenna diode added, 8 of 38,710 (0.02%, budget 3%) |
 | Static IR drop | 2% per rail | 0.21% (VSS), 0.16% (VDD) | 0.22% (VSS), 0.17% (VDD) |
-| DRC, LVS | clean | clean (kit's extra rules and density not run at the release bars) | same |
+| DRC, LVS | clean | clean; the kit's extra rules clean in a separate `--only drc` run on the same GDS; density not checked | same |
 | Power (workload) | | 65.2 mW | 67.7 mW |
 | Die | 4:3, 1,732.5 x 2,310 um | met | frozen |
 | Equivalence | proved | passed | passed against the base's netlist |
@@ -112,9 +112,10 @@ What is open:
   buffer.  The insertion delay (2.85 ns at the slow corner) was not
   shortened, since the revision met 7.25 ns by sizing.
 - At the release bars the sign-off command's DRC leaves out the kit's extra
-  rules (over 10,000 cells) and density; run 21's full `make signoff` ran
-  the extra rules and was clean, but density was never checked here and the
-  block holds no metal fill (the chip's).
+  rules (over 10,000 cells).  They were run on the release's GDS of both
+  revisions by `signoff run --only drc` (without `--release`, own --out)
+  after the release run: drc passed, 3 of 3 items, 33 min each.  Density
+  was never checked, and the block holds no metal fill (the chip's).
 
 Stages of the flow are kept across a fresh checkout when the content of their
 inputs is unchanged (`scripts/restamp.sh`); any change of content makes the
