@@ -119,9 +119,15 @@ for {set pair 0} {$pair < [llength $column] / 2} {incr pair} {
   set east [expr {[[$south getBBox] xMin] + ([[$south getBBox] getDX] / $site_width) * $site_width}]
   odb::dbBox_create $region $west $bottom $east $top
   set group [odb::dbGroup_create $region "channel_$pair"]
-  set members [concat [macro_cells $block $south $south_word] [macro_cells $block $north $north_word]]
-  foreach member [lsort -unique $members] {
-    $group addInst $member
+  # Members join the group in the order of their names. Sorted as OpenDB
+  # handles, which are memory addresses, the order changed from run to run,
+  # and the detailed placer, which follows it, placed the cells differently.
+  set members {}
+  foreach member [concat [macro_cells $block $south $south_word] [macro_cells $block $north $north_word]] {
+    dict set members [$member getName] $member
   }
-  puts "channels: channel $pair fences [llength [lsort -unique $members]] cells of words $south_word and $north_word"
+  foreach name [lsort [dict keys $members]] {
+    $group addInst [dict get $members $name]
+  }
+  puts "channels: channel $pair fences [dict size $members] cells of words $south_word and $north_word"
 }

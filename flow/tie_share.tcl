@@ -199,6 +199,19 @@ proc inside_any {x y boxes} {
   return 0
 }
 
+# List cells once each, in the order of their names
+# OpenDB handles are memory addresses, so a list sorted by handle changed its
+# order from run to run. The order decides which of two equally near ties a
+# cluster keeps, and the order in which ties are removed decides which freed
+# slots later cells take, and so the order in which the placer meets them.
+proc by_name {insts} {
+  set named {}
+  foreach inst $insts {
+    dict set named [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 # Keep one tie for each cluster and connect the cluster's pins to it
 # Every pin of a partition is taken off its tie first, so that a tie whose
 # loads fall into several clusters keeps none of them by accident. A cluster
@@ -218,7 +231,7 @@ dict for {key pins} $partitions {
   }
   set claimed {}
   foreach cluster $clusters {
-    set ties [lsort -unique [lmap pin $cluster {lindex $pin 3}]]
+    set ties [by_name [lmap pin $cluster {lindex $pin 3}]]
     set sum_x 0
     set sum_y 0
     foreach tie $ties {
@@ -271,7 +284,7 @@ dict for {key pins} $partitions {
   }
 
   # Remove the ties that no cluster kept
-  foreach tie [lsort -unique [lmap pin $pins {lindex $pin 3}]] {
+  foreach tie [by_name [lmap pin $pins {lindex $pin 3}]] {
     if {[dict exists $claimed $tie]} {
       continue
     }
