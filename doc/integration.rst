@@ -24,7 +24,9 @@ Views
 ``make handoff`` writes the views of each revision into
 ``build/handoff/<revision>/`` and lists every file with its size and SHA-256
 in ``runs/handoff_<revision>.manifest``.  A revision whose routed database or
-sign-off output is missing fails the target.
+sign-off output is missing fails the target.  The GDS library and structure
+dates and the SPEF ``*DATE`` line are written as ``SOURCE_DATE_EPOCH`` when
+you set it, and as 1 January 1970, 00:00 UTC otherwise.
 
 .. list-table::
    :header-rows: 1

@@ -105,6 +105,7 @@ def count_touched(base, revision):
     before = {inst.getName(): inst for inst in base.getInsts() if counted(inst.getMaster())}
     after = {inst.getName(): inst for inst in revision.getInsts() if counted(inst.getMaster())}
     touched = []
+    shifted = []
     for name in sorted(set(after) - set(before)):
         touched.append(("added", name, "-", after[name].getMaster().getName()))
     for name in sorted(set(before) - set(after)):
@@ -115,13 +116,17 @@ def count_touched(base, revision):
         old_master = was.getMaster().getName()
         new_master = now.getMaster().getName()
         # Count a resized cell once, whether it moved or not
+        # Sign-off's frozen check counts a resized cell that legalization
+        # shifted under cells_moved as well, so those are listed apart.
         if old_master != new_master:
             touched.append(("resized", name, old_master, new_master))
+            if placement_of(was)[:3] != placement_of(now)[:3]:
+                shifted.append(name)
         elif placement_of(was)[:3] != placement_of(now)[:3]:
             touched.append(("moved", name, old_master, new_master))
         elif swapped_pins(was, now):
             touched.append(("rewired", name, old_master, new_master))
-    return len(before), touched
+    return len(before), touched, shifted
 
 
 def input_nets(inst):
@@ -142,7 +147,7 @@ def swapped_pins(was, now):
 
 
 def check_budget(report, base, revision, budget_pct, touched_path):
-    base_count, touched = count_touched(base, revision)
+    base_count, touched, shifted = count_touched(base, revision)
     kinds = {kind: sum(1 for entry in touched if entry[0] == kind)
              for kind in ("added", "removed", "resized", "moved", "rewired")}
     budget = int(base_count * budget_pct / 100.0)
@@ -159,7 +164,11 @@ def check_budget(report, base, revision, budget_pct, touched_path):
     report.item("instance budget", base_count > 0 and len(touched) <= budget,
                 f"{len(touched)} of {base_count} base instances touched ({detail}), "
                 f"budget {budget} ({budget_pct:g}%)")
-    return {"base_instances": base_count, "budget": budget, "touched": len(touched), **kinds}
+    if shifted:
+        print(f"check_eco: resized and also moved, counted once: {len(shifted)} ({' '.join(shifted[:10])})",
+              flush=True)
+    return {"base_instances": base_count, "budget": budget, "touched": len(touched), **kinds,
+            "resized_moved": len(shifted)}
 
 
 def main():

@@ -52,6 +52,16 @@ proc clock_tree::ns {value} {
     return [format %.3f $value]
 }
 
+# List ports once each, in the order of their names
+# The objects are handles, which lsort would order by memory address.
+proc clock_tree::by_name {ports} {
+    set named {}
+    foreach port $ports {
+        dict set named [get_full_name $port] $port
+    }
+    return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 # Note the ports and clock slew limits that the constraints set
 proc clock_tree::record_constraints {} {
     rename ::set_input_delay ::clock_tree::sdc_set_input_delay
@@ -247,8 +257,8 @@ proc clock_tree::main {} {
 
     # Find the registers on paths from and to ports with a budget
     set port_rows {}
-    set inputs [lsort -unique $input_ports]
-    set outputs [lsort -unique $output_ports]
+    set inputs [clock_tree::by_name $input_ports]
+    set outputs [clock_tree::by_name $output_ports]
     set ends {}
     if {[llength $inputs]} {
         lappend ends {*}[get_fanout -from $inputs -endpoints_only -flat]

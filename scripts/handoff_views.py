@@ -5,6 +5,7 @@ import argparse
 import filecmp
 import os
 import shutil
+import struct
 import subprocess
 import sys
 import threading
@@ -16,6 +17,12 @@ SCRIPTS = Path(__file__).resolve().parent
 CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
 MODES = ("func", "shift")
 PRINT_LOCK = threading.Lock()
+WEEKDAYS = ("Monday", "Tuesday", "Wednesday", "Thursday", "Friday", "Saturday", "Sunday")
+MONTHS = ("January", "February", "March", "April", "May", "June", "July", "August", "September",
+          "October", "November", "December")
+GDS_BGNLIB = 0x01
+GDS_BGNSTR = 0x05
+GDS_ENDLIB = 0x04
 
 
 def say(text):
@@ -31,6 +38,64 @@ def fail(text):
 def require(path, what):
     if not path.is_file() or path.stat().st_size == 0:
         fail(f"{what} {path} is missing or empty")
+
+
+def view_date():
+    # Date every view with SOURCE_DATE_EPOCH, or else with 0 (1 January 1970)
+    # The flow's GDS and sign-off's SPEF carry the time they were written, so
+    # two builds of one database gave different files.
+    text = os.environ.get("SOURCE_DATE_EPOCH", "0")
+    if not text.isdigit():
+        fail(f"SOURCE_DATE_EPOCH is {text!r}, not a count of seconds")
+    return time.gmtime(int(text))
+
+
+def copy_spef(source, target, date):
+    # Rewrite the header's *DATE line and copy the rest unchanged
+    stamp = (f"{date.tm_hour:02d}:{date.tm_min:02d}:{date.tm_sec:02d} {WEEKDAYS[date.tm_wday]} "
+             f"{MONTHS[date.tm_mon - 1]} {date.tm_mday:02d}, {date.tm_year}")
+    with open(source, "rb") as reader, open(target, "wb") as writer:
+        for _ in range(100):
+            line = reader.readline()
+            if line.startswith(b"*DATE "):
+                writer.write(f'*DATE "{stamp}"\n'.encode())
+                shutil.copyfileobj(reader, writer, 1 << 20)
+                return
+            if not line or line.startswith((b"*NAME_MAP", b"*PORTS", b"*D_NET")):
+                break
+            writer.write(line)
+    fail(f"{source} has no *DATE line in its header")
+
+
+def copy_gds(source, target, date):
+    # Rewrite the 12 date words of every BGNLIB and BGNSTR record
+    # The records are walked from the start, so that only real date words are
+    # changed and no coordinate that happens to look like one.
+    data = bytearray(Path(source).read_bytes())
+    words = struct.pack(">12h", *(2 * (date.tm_year, date.tm_mon, date.tm_mday,
+                                       date.tm_hour, date.tm_min, date.tm_sec)))
+    position = 0
+    dated = {GDS_BGNLIB: 0, GDS_BGNSTR: 0}
+    while True:
+        if position + 4 > len(data):
+            fail(f"{source} ends at byte {position} without ENDLIB")
+        length, record = struct.unpack_from(">HB", data, position)
+        if length < 4 or length % 2 or position + length > len(data):
+            fail(f"{source} has a record of {length} bytes at byte {position}")
+        if record in dated:
+            if length != 28:
+                fail(f"{source} has a date record of {length} bytes at byte {position}")
+            data[position + 4:position + 28] = words
+            dated[record] += 1
+        position += length
+        if record == GDS_ENDLIB:
+            break
+    if any(data[position:]):
+        fail(f"{source} holds data after ENDLIB at byte {position}")
+    if dated[GDS_BGNLIB] != 1 or dated[GDS_BGNSTR] == 0:
+        fail(f"{source} has {dated[GDS_BGNLIB]} libraries and {dated[GDS_BGNSTR]} structures")
+    Path(target).write_bytes(data)
+    return dated[GDS_BGNSTR]
 
 
 def run_session(name, script, settings, work, threads):
@@ -94,11 +159,13 @@ def main():
         shutil.rmtree(out)
     work.mkdir(parents=True)
 
-    # Copy the layout and the parasitics
-    shutil.copyfile(gds, out / "brno_ist.gds")
+    # Copy the layout and the parasitics with a fixed date
+    date = view_date()
+    dated = copy_gds(gds, out / "brno_ist.gds", date)
     for corner in CORNERS:
-        shutil.copyfile(args.signoff / "parasitics" / f"{corner}.spef", out / f"brno_ist_{corner}.spef")
-    say("GDS and parasitics copied")
+        copy_spef(args.signoff / "parasitics" / f"{corner}.spef", out / f"brno_ist_{corner}.spef", date)
+    say(f"GDS and parasitics copied, dated {time.strftime('%Y-%m-%d %H:%M:%S', date)} UTC "
+        f"(1 library and {dated} structures in the GDS)")
 
     # Write each mode's constraints, the abstract and the netlist
     slow = CORNERS[0]
@@ -141,10 +208,11 @@ def main():
 
 
 def run_all(sessions, work, jobs):
-    # Share the cores between the sessions, one thread each
-    threads = 1 if len(sessions) > 1 else jobs
+    # Run the sessions side by side, one thread each
+    # A session's thread count stays 1 whatever the number of jobs, so that
+    # the views never depend on it.
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        problems = list(pool.map(lambda session: run_session(*session, work, threads), sessions))
+        problems = list(pool.map(lambda session: run_session(*session, work, 1), sessions))
     problems = [problem for problem in problems if problem]
     if problems:
         fail("\n".join(problems))

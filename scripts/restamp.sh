@@ -4,6 +4,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+# Sort file names by byte, so that the hash does not follow the locale
+export LC_ALL=C
+
 work=build/flow
 variant=${FLOW_VARIANT:-base}
 stamp=$work/inputs.$variant.sha256
