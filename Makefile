@@ -40,14 +40,13 @@ final: sram-libs restamp stale-floorplan stale-place stale-cts stale-route
 	$(ORFS) finish
 	FLOW_VARIANT=$(FLOW_VARIANT) scripts/restamp.sh record
 
-# Repair the routed database on its extracted wires, in two passes
-# The first pass times its new cells' nets on estimates until they are
-# routed. On the first build of this stage they then read 0.24 ns worse in
-# setup and 0.12 ns worse in hold, so a second pass repairs what the first
-# route left. The first pass repairs setup to 0.3 ns, the margin of the tree
-# stage, and the second to 0.2 ns, above the 0.12 ns that run 20's second
-# pass lost once routed. The last database takes the place of 5_route.odb, from which
-# the flow's final stage starts.
+# Repair the routed database on its extracted wires
+# The first stage repairs setup to 0.3 ns, the margin of the tree stage, in
+# one pass. The second repairs to 0.2 ns and then holds the database that it
+# writes, extracted again after its incremental route, to 0.15 ns of setup and
+# 0.02 ns of hold at both corners, with up to three passes, and stops the
+# build where they are not met. The last database takes the place of
+# 5_route.odb, from which the flow's final stage starts.
 .PHONY: route-repair
 route-repair: $(RESULTS)/5_5_repair.odb
 
@@ -61,7 +60,8 @@ $(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_fillcell.odb $(REPAIR_SCRIPTS)
 $(RESULTS)/5_5_repair.odb: $(RESULTS)/5_4_repair.odb $(REPAIR_SCRIPTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_5_repair \
 	  REPAIR_INPUT=5_4_repair.odb REPAIR_OUTPUT=5_5_repair.odb \
-	  REPAIR_SETUP_MARGIN=0.2 REPAIR_HOLD_MARGIN=0.08
+	  REPAIR_SETUP_MARGIN=0.2 REPAIR_HOLD_MARGIN=0.08 \
+	  REPAIR_SETUP_TARGET=0.15 REPAIR_HOLD_TARGET=0.02 REPAIR_PASSES=3
 	cp $@ $(RESULTS)/5_route.odb
 
 # Keep the built stages of a fresh checkout whose inputs are unchanged

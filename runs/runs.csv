@@ -22,3 +22,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 22_eco_round_1,2026-12-25,1fc2efe,eco round 1 at 7.25 ns (signoff),0.163,0,0.023,0,0,787823
 23_release,2026-12-25,992bb0f,release base (signoff --release),0.207,0,0.039,0,0,785940
 23_release,2026-12-25,992bb0f,release eco round 1 at 7.25 ns (signoff --release),0.129,0,0.039,0,0,785964
+24_routed_repair_check,2026-12-25,9fcffa5+repair,route repair on run 23's 5_3_fillcell.odb (signoff --only slack),0.313,0,0.039,,0,

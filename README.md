@@ -81,7 +81,8 @@ synchronizer's proof argued from the RTL), the constraints of both modes,
 scan in 16 chains, floorplan, pins, grid, shared tie cells, the clock tree
 with the macro lead (1.07 to 1.26 ns in the release) and balanced gated
 branches, routing, the repair stage that routes only the nets it touched
-(two passes with 0.3 and 0.2 ns of setup margin, and sizing of macro input
+(0.3 and then 0.2 ns of setup margin, then passes on the routed,
+extracted wires until they hold 0.15 ns, and sizing of macro input
 drivers), the flow's extraction scaled to sign-off's (`make correlate`:
 within 6 ps in setup and 17 ps in hold on run 21), the ECO round stage with
 its sign-off variant, its count of touched cells and its frozen-layout
@@ -131,7 +132,7 @@ Python 3.
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off checks of the sources (lock, design, bench, coverage, mutants), the four-state reset simulation, the ROW_BITS = 512 bench, the model's self-checks, the flow through placement with its gates, `signoff run --early` on the placed database and the floorplan check |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, each from the stage whose inputs changed; `make route` ends with the repair stage of the routed database in two passes (`flow/route_repair.tcl`) |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, each from the stage whose inputs changed; `make route` ends with the repair stage of the routed database (`flow/route_repair.tcl`), which stops the build when its routed, extracted slack misses 0.15 ns of setup or 0.02 ns of hold |
 | `make signoff` | builds the GDS, runs `signoff run signoff/brno_ist.toml --record` and the project's own checks of the final database (outside CI) |
 | `make check-final`, `make clock-tree`, `make scan-sim`, `make xsim`, `make xsim-netlist` | the project's own checks, each on the final database by default |
 | `make congestion-map` | draws doc/congestion.png from a global route of the clock tree database |
