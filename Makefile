@@ -91,7 +91,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/make_tracks.tcl flow/fastroute.tcl flow/f
   $(wildcard flow/scan_replace.tcl)
 MACRO_INPUTS = flow/pins.tcl flow/pin_order.txt
 TAPCELL_INPUTS = flow/rows.tcl flow/channels.tcl
-PLACE_INPUTS = flow/global_place.tcl $(wildcard flow/scan_stitch.tcl) flow/tie_share.tcl
+PLACE_INPUTS = flow/global_place.tcl $(wildcard flow/scan_stitch.tcl) flow/tie_share.tcl flow/spares.tcl
 DETAIL_PLACE_INPUTS = flow/detail_place.tcl
 ROUTE_INPUTS = flow/route.mk flow/grt_pre.tcl
 CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_branches.tcl flow/clock_fanout.tcl \

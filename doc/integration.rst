@@ -562,6 +562,46 @@ its floorplan or grid.  Its clock, your constraints and the block's timing
 views change.
 
 
+Spare cells
+-----------
+
+From the revision after release 1.0, the base carries 480 spare cells for a
+later metal-only fix, in 32 groups of 15 on a grid of 4 columns and 8 rows
+over the east region, denser towards the east edge where the sequencer, CRC,
+MISR and registers stand.  None is in a pin channel.  A group holds two scan
+flops (sg13g2_sdfrbp_1), three XOR or XNOR gates, two multiplexers, six
+NAND, NOR, AOI and OAI gates, an inverter and a buffer, with six tie cells
+of its own.  Its cells are named ``spare_<column>_<row>_<cell>_<n>``.
+``make spares`` lists them by group, kind and region on the final database.
+The specification (*Brno-IST specification*, "Spare cells") derives their
+mix, amount and places.
+
+Every input of a spare is tied and every output is open.  The flops' reset
+is tied inactive and their clock, data and scan inputs low, and they are
+in no scan chain.  The spares and their tie nets carry the do-not-touch
+flag, and the cells are FIRM.  They add 10,567 um2 to the cells and bring
+the utilization of the fixed outline to about 52.3%.
+
+A metal-only change uses them as follows:
+
+#. Pick the nearest group that holds the cells that the fix needs.
+#. Clear the do-not-touch flag of each spare that you use and of the tie
+   nets that you change.  Disconnect its inputs from the tie net and connect
+   them and its output to the logic.  Leave the cell FIRM where it stands,
+   and set the flags again on the ties that keep other spares.
+#. Put a spare flop into a chain in the same change: SCD from the Q of one
+   chain flop, Q to the SCD of the next, SCE on the scan enable.
+#. Route only the changed nets: ``global_route -start_incremental``,
+   ``odb::dbWire_destroy`` on each changed net, ``global_route
+   -end_incremental`` and ``detailed_route``.  The base layers and every
+   other wire stay as they are.
+
+``make eco-check`` counts each spare that is connected to a net which no
+tie drives as touched, against the ECO budget of 3% of the base's
+instances.  It fails when an unused spare was moved, resized, released
+from FIRM or do-not-touch, or taken off its tie.
+
+
 Known limits and pending items
 ------------------------------
 

@@ -635,6 +635,177 @@ The cluster's boundary is frozen and abuts the east edge without a channel.
 The east pin order is therefore a deliverable, kept in the pin order file that
 the flow reads.
 
+Spare cells
+~~~~~~~~~~~
+
+The base revision carries spare cells, so that a functional fix found after
+the masks are made can be built by a change of the metal and via layers
+alone.  The spares stand in 32 groups of 15 cells.  A group holds what the
+likely fixes need: terms of a state machine or an enable in the sequencer
+and the registers, parity, syndrome and feedback terms in the CRC, MISR and
+SEC-DED paths, selects in the gearbox and unpack paths, a buffer for a long
+new net, and flops for a new state bit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 50
+
+   * - Cell
+     - In a group
+     - In all
+     - Typical use
+   * - sg13g2_sdfrbp_1
+     - 2
+     - 64
+     - a new state or pipeline bit, with reset
+   * - sg13g2_xnor2_1
+     - 2
+     - 64
+     - CRC, MISR, parity and syndrome terms
+   * - sg13g2_xor2_1
+     - 1
+     - 32
+     - the same
+   * - sg13g2_mux2_1
+     - 2
+     - 64
+     - selects in the gearbox, unpack and read paths
+   * - sg13g2_nand2_1, sg13g2_nor2_1
+     - 2 each
+     - 128
+     - control terms
+   * - sg13g2_a21oi_1, sg13g2_o21ai_1
+     - 1 each
+     - 64
+     - enables and next-state terms
+   * - sg13g2_inv_2
+     - 1
+     - 32
+     - polarity
+   * - sg13g2_buf_4
+     - 1
+     - 32
+     - a long or heavily loaded new net
+   * - sg13g2_tielo, sg13g2_tiehi
+     - 5 and 1
+     - 192
+     - the group's own ties
+
+The mix follows the mapped logic, in which sg13g2_xnor2_1 and
+sg13g2_nand2_1 are the most common cells (8,100 and 4,457 on the placed
+database of release 1.0).
+
+The spare flop is the scan flop sg13g2_sdfrbp_1 rather than
+sg13g2_dfrbp_1, although it takes 68.95 um2 against 52.62 um2.  Every
+register of the block is a scan flop, and the scan stitch and the floorplan
+check refuse a plain flop.  A fix that uses a spare flop can also take it
+into a chain in the same metal change (SCD from one chain flop's Q, Q to the
+next one's SCD, SCE on the scan enable), so that the chains keep covering
+every functional register.
+
+Amount
+^^^^^^
+
+The 480 spare cells are 1.2% of the 38,710 instances that the counting rule
+of the ECO revision finds in release 1.0's base ("Instance budget" below).
+With the spares and their 192 ties the base holds about 39,380 instances,
+and the budget of 3% is then 1,181.  A metal-only change that used every
+spare would touch 480 instances, less than half of that budget, which leaves
+the rest for the timing rounds of the same revision.  The spares take
+10,567 um2, 0.27% of the core.
+
+Placement
+^^^^^^^^^
+
+The groups stand on a grid of 4 columns and 8 rows over the east region.  The
+grid lines lie at the quantiles of the cell area that global placement puts
+outside the channel fences, so that each column and each row holds an equal
+share of the logic, and the grid is denser where the most logic stands.  The
+shares of the east region's units on the placed database of release 1.0 are
+given below.  Cells are attributed by their unit's name prefix, and a cell
+without one (most gates, after flat synthesis) is given to the unit whose
+cells share most of its nets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - Unit (name prefix)
+     - Cell area
+     - x, 10% to 90% of cells
+     - y, 10% to 90% of cells
+   * - u_sequencer
+     - 13.0%
+     - 1,264 to 1,645 um
+     - 537 to 1,697 um
+   * - u_unpack
+     - 12.4%
+     - 1,023 to 1,373 um
+     - 314 to 1,984 um
+   * - u_chain_port
+     - 10.9%
+     - 1,359 to 1,700 um
+     - 219 to 2,011 um
+   * - u_pack
+     - 8.6%
+     - 972 to 1,272 um
+     - 382 to 1,909 um
+   * - u_crc
+     - 6.4%
+     - 1,410 to 1,643 um
+     - 219 to 1,871 um
+   * - u_misr
+     - 4.2%
+     - 1,464 to 1,571 um
+     - 450 to 1,796 um
+   * - u_memory.g_check
+     - 4.1%
+     - 962 to 1,267 um
+     - 208 to 2,113 um
+   * - u_regs
+     - 2.9%
+     - 1,507 to 1,662 um
+     - 1,194 to 2,170 um
+
+The other 37.5% is mostly the fenced channel logic of the data macros
+(30.2%), and the rest smaller units.  The sequencer, chain ports, CRC, MISR
+and registers overlap in the east half of the region, between x = 1,400 and
+1,700 um, which takes two of the four columns (x = 1,453 and 1,623 um on
+that placement), against 1,028 and 1,246 um in the west half.  The rows lie between y = 273 and
+2,076 um, 230 to 290 um apart.
+
+A group's cells abut in three rows, 29.76 um wide and 11.34 um tall, at the
+legal spot nearest to its grid point that keeps out of the channel fences,
+the macros and the blockages.  Each group is named ``spare_<column>_<row>``,
+counted from the south-west, and its cells ``spare_<column>_<row>_<cell>_<n>``
+(for example ``spare_2_5_xnor2_1``).  ``make spares`` lists them by group,
+kind and region and checks them, and ``make spares-picture`` draws them.
+
+Ties and protection
+^^^^^^^^^^^^^^^^^^^
+
+Every input of a spare is tied, and every output is left open.  The flops'
+RESET_B goes to a tiehi, so that the reset is inactive, and every other
+input to a tielo, which holds the clock, D, SCD and SCE low.  Each group has
+its own ties, with at most 8 pins on a tie within the group's 30 um, as for
+the shared ties of the logic.  The spares are added after the tie sharing, so
+no logic pin shares a spare's tie net and repair stays free on every tie of
+the logic.  The spare flops are added after the scan stitch and stay out of
+the chains.
+
+Every spare and spare tie is set FIRM on its site when it is created, and it
+and its tie nets carry OpenDB's do-not-touch flag.  The detailed placer
+treats a FIRM cell as fixed, and the resizer neither sizes, moves nor
+removes a do-not-touch or fixed cell, nor buffers a do-not-touch net.  The
+repair and ECO stages lock only the PLACED cells around their legalization,
+so the spares stay FIRM through them.
+
+The spares add 0.27 points to the utilization of the fixed outline.  The
+placed database came to 49.29% with them, against 49.03% for release 1.0's
+placement without them, and the final database is expected at about 52.3%,
+against 52.03% in release 1.0.  Both stay inside the floorplan check's
+windows.
+
 
 Clock tree
 ----------
@@ -864,6 +1035,13 @@ lock-up latch.  The chains are divided between the two domains by flop count
 and balanced in length within each domain.  No chain ends on the first stage
 of a reset_sync or bit_sync.  The clock gates take dft_scan_en on their test
 enable, so they are open during shift.
+
+The spare flops ("Spare cells" above) are scan flops outside the chains,
+with their clocks tied low.  The scan shift simulation accepts a flop outside
+the chains only when its name begins with ``spare_`` and a tie cell drives
+its clock.  In the same way the constraint gate of the placed database
+passes an unclocked register only when it is a spare whose clock pin is held
+at a constant.
 
 In shift mode test_clk also clocks the macros, whose contents are not kept
 across a scan test.  The scan ports stand in the RTL with dft_scan_out tied
@@ -1267,9 +1445,17 @@ every touched instance counts once:
    * - moved
      - the master is the same and the origin or orientation differs
        (a change of placement status alone is no move)
+   * - connected
+     - a spare (its name begins with ``spare_``) whose master and place are
+       the same, and one of whose pins is on a net that no tie cell drives
    * - rewired
      - the master and place are the same, and the cell's input pins keep
        their nets but exchange them (a pin swap of the resizer)
+
+The spare cells count as base instances like any other cell, and a spare
+that a change connects to the logic counts as touched.  A spare that no kind
+counts must keep its master, place, FIRM status, do-not-touch flag and the
+tie of every input, so that it stays usable for the next change.
 
 A cell that a round renames counts as one removed and one added.  The budget
 is 3% of the base's count, rounded down, which is 1,336 of 44,566 for the base

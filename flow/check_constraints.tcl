@@ -24,9 +24,12 @@ check_setup -verbose
 # Fail on unconstrained endpoints, unclocked registers, loops and bad generated clocks
 # The timer also lists an endpoint that is held at a constant, or timed only by
 # a set_max_delay from an unclocked input such as a reset. Both are passed once
-# the pin is seen to be constant or to have a path with a finite slack. Inputs
-# without a delay are only reported, since each either reaches an endpoint or
-# is bounded otherwise, as the resets are.
+# the pin is seen to be constant or to have a path with a finite slack. It also
+# lists the clock pins of the spare flops, which a tie holds low until a later
+# change uses them. Such a clock pin is passed only when it is held at a
+# constant and its cell is a spare. Inputs without a delay are only reported,
+# since each either reaches an endpoint or is bounded otherwise, as the resets
+# are.
 set kinds {
   endpoints {0 0 0 0 1 0 0}
   clocks {0 0 1 1 0 0 0}
@@ -37,6 +40,11 @@ foreach {kind flags} $kinds {
   foreach finding [sta::check_timing_cmd {*}$flags] {
     foreach name [lrange $finding 1 end] {
       set pin [get_pins -quiet $name]
+      if {$kind eq "clocks" && [llength $pin] == 1 && [string match spare_* [get_full_name [$pin instance]]]
+          && [sta::pin_sim_logic_value $pin] in {0 1}} {
+        puts "check_constraints: $name of a spare is held at [sta::pin_sim_logic_value $pin]"
+        continue
+      }
       if {$kind eq "endpoints" && [llength $pin] == 1} {
         if {[sta::pin_sim_logic_value $pin] in {0 1}} {
           puts "check_constraints: $name is held at [sta::pin_sim_logic_value $pin]"

@@ -12,3 +12,8 @@ if {[file exists $scan_stitch]} {
 # Share the tie cells among nearby constant pins
 # The stitching has already dropped each scan output's tie.
 source [file join [file dirname [info script]] tie_share.tcl]
+
+# Add the spare cells
+# Their ties come after the sharing, so that no logic pin shares a spare's
+# tie net and repair stays free on every tie of the logic.
+source [file join [file dirname [info script]] spares.tcl]

@@ -5,7 +5,7 @@ CI_PLACED = $(CI_RESULTS)/3_place.odb
 CI_LOGS = build/ci
 # The flow takes 8 of the 15 cores, the checks beside it the rest
 CI_FUNCTION_CORES = 7
-CI_FLOW_STEPS = ci-model ci-place ci-early ci-floorplan
+CI_FLOW_STEPS = ci-model ci-place ci-early ci-floorplan ci-spares
 
 .PHONY: ci ci-function ci-row512 ci-xsim $(CI_FLOW_STEPS)
 
@@ -71,3 +71,7 @@ ci-early:
 # Hold the placed design to the floorplan and scan targets
 ci-floorplan:
 	$(MAKE) check-floorplan CHECK_DB=$(CI_PLACED)
+
+# Hold the placed design's spare cells to their provision
+ci-spares:
+	$(MAKE) --no-print-directory spares SPARES_DB=$(CI_PLACED)

@@ -5,7 +5,7 @@ SIGNOFF_OUT ?= build/signoff/brno_ist
 SIGNOFF_CORES ?= 8
 SIGNOFF_RECORD ?= --record
 FINAL_DB = $(RESULTS)/6_final.odb
-SIGNOFF_CHECKS = check-final clock-tree scan-sim xsim xsim-netlist prove-mutants
+SIGNOFF_CHECKS = check-final clock-tree scan-sim spares xsim xsim-netlist prove-mutants
 
 .PHONY: signoff signoff-run signoff-checks
 
@@ -29,7 +29,7 @@ signoff-checks:
 		if $(MAKE) --no-print-directory $$check CHECK_DB=$(FINAL_DB) CLOCK_DB=$(FINAL_DB) \
 			CLOCK_SPEF_slow=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef \
 			CLOCK_SPEF_fast=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef \
-			SCAN_DB=$(FINAL_DB) XSIM_DB=$(FINAL_DB); then \
+			SCAN_DB=$(FINAL_DB) SPARES_DB=$(FINAL_DB) XSIM_DB=$(FINAL_DB); then \
 			echo "signoff-checks: $$check passed"; \
 		else \
 			echo "signoff-checks: $$check FAILED"; \

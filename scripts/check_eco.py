@@ -9,6 +9,10 @@ import odb
 # LEF classes of instances that count against the budget
 COUNTED_CLASSES = {"CORE", "CORE_ANTENNACELL"}
 BUDGET_PCT = 3.0
+SPARE_PREFIX = "spare_"
+TIE_MASTERS = {"sg13g2_tielo", "sg13g2_tiehi"}
+FIXED = ("FIRM", "LOCKED")
+KINDS = ("added", "removed", "resized", "moved", "connected", "rewired")
 
 
 class Report:
@@ -119,9 +123,33 @@ def count_touched(base, revision):
             touched.append(("resized", name, old_master, new_master))
         elif placement_of(was)[:3] != placement_of(now)[:3]:
             touched.append(("moved", name, old_master, new_master))
+        elif is_spare(was) and connected(now):
+            touched.append(("connected", name, old_master, new_master))
         elif swapped_pins(was, now):
             touched.append(("rewired", name, old_master, new_master))
     return len(before), touched
+
+
+def is_spare(inst):
+    return inst.getName().startswith(SPARE_PREFIX) and inst.getMaster().getName() not in TIE_MASTERS
+
+
+def tie_of(net):
+    # Give the master of the tie cell that drives a net, or None
+    driver = net.getFirstOutput() if net is not None else None
+    master = driver.getInst().getMaster().getName() if driver is not None else None
+    return master if master in TIE_MASTERS else None
+
+
+def connected(inst):
+    # A spare is connected once a signal pin is on a net that no tie drives
+    for iterm in inst.getITerms():
+        net = iterm.getNet()
+        if iterm.getSigType() in ("POWER", "GROUND") or net is None:
+            continue
+        if iterm.getIoType() == "OUTPUT" or tie_of(net) is None:
+            return True
+    return False
 
 
 def input_nets(inst):
@@ -143,8 +171,7 @@ def swapped_pins(was, now):
 
 def check_budget(report, base, revision, budget_pct, touched_path):
     base_count, touched = count_touched(base, revision)
-    kinds = {kind: sum(1 for entry in touched if entry[0] == kind)
-             for kind in ("added", "removed", "resized", "moved", "rewired")}
+    kinds = {kind: sum(1 for entry in touched if entry[0] == kind) for kind in KINDS}
     budget = int(base_count * budget_pct / 100.0)
 
     # Write the touched instances, one a line
@@ -160,6 +187,43 @@ def check_budget(report, base, revision, budget_pct, touched_path):
                 f"{len(touched)} of {base_count} base instances touched ({detail}), "
                 f"budget {budget} ({budget_pct:g}%)")
     return {"base_instances": base_count, "budget": budget, "touched": len(touched), **kinds}
+
+
+def check_spares(report, base, revision):
+    # Hold every spare that no kind counts to its base master, place, status, ties and flag
+    spares = sorted((inst for inst in base.getInsts() if is_spare(inst)), key=lambda inst: inst.getName())
+    _, touched = count_touched(base, revision)
+    counted = {entry[1]: entry[0] for entry in touched}
+    problems = []
+    for was in spares:
+        name = was.getName()
+        if name in counted:
+            continue
+        now = revision.findInst(name)
+        if now.getPlacementStatus() not in FIXED:
+            problems.append(f"{name} is {now.getPlacementStatus()}, was {was.getPlacementStatus()}")
+        if was.isDoNotTouch() and not now.isDoNotTouch():
+            problems.append(f"{name} lost its do-not-touch flag")
+        for iterm in now.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND") or iterm.getIoType() != "INPUT":
+                continue
+            pin = iterm.getMTerm().getName()
+            before = tie_of(was.findITerm(pin).getNet())
+            after = tie_of(iterm.getNet())
+            if after != before:
+                problems.append(f"{name}/{pin} was on {before or 'no tie'}, now on {after or 'no tie'}")
+    used = sorted(name for name in counted if name.startswith(SPARE_PREFIX))
+    detail = listing(problems) if problems else (
+        f"{len(spares)} spares in the base, {len(used)} counted as touched "
+        f"({', '.join(f'{counted[name]} {name}' for name in used[:5])}{' and more' if len(used) > 5 else ''}), "
+        f"the others unchanged, fixed and tied" if used else
+        f"{len(spares)} spares in the base, none touched, all unchanged, fixed and tied")
+    report.item("spares", bool(spares) and not problems,
+                detail if spares else "the base holds no spare cell")
+
+
+def listing(problems):
+    return "; ".join(problems[:10]) + (f" and {len(problems) - 10} more" if len(problems) > 10 else "")
 
 
 def main():
@@ -186,6 +250,7 @@ def main():
     report.section("macros", check_macros, base, revision)
     report.section("power grid", check_grid, base, revision)
     figures = report.section("instance budget", check_budget, base, revision, args.budget_pct, args.touched)
+    report.section("spares", check_spares, base, revision)
 
     # Write the figures for the round table
     if args.summary:

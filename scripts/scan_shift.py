@@ -16,6 +16,7 @@ BENCH = ROOT / "tb" / "scan_shift_tb.sv"
 KIT_CELLS = ROOT / "tb" / "kit_cells.sv"
 LIBERTY = "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 SCAN_FLOP = re.compile(r"sg13g2_sdf\w+$")
+SPARE_PREFIX = "spare_"
 BUFFER = re.compile(r"sg13g2_(buf|dlygate)\w*$")
 INVERTER = re.compile(r"sg13g2_inv_\w+$")
 TIMEOUTS = {"openroad": 300, "yosys": 120, "iverilog": 600, "vvp": 900}
@@ -233,6 +234,14 @@ def trace_chain(netlist, index, limit):
             return flops[::-1], invert, None, f"net {net} is driven by {cell} {inst}/{pin}"
 
 
+def unused_spare(netlist, inst):
+    # A spare flop stays out of the chains only while a tie holds its clock
+    if not inst.startswith(SPARE_PREFIX):
+        return False
+    driver = netlist.driver.get(netlist.pins[inst].get("CLK"))
+    return driver is not None and netlist.cells[driver[0]].startswith("sg13g2_tie")
+
+
 def read_length_changes(path):
     changes = {}
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
@@ -335,6 +344,10 @@ def main():
         else:
             say(f"chain {index}: {len(chain)} flops{', inverting' if invert else ''}{ends}")
     outside = sorted(flops - set(owner))
+    spares = [inst for inst in outside if unused_spare(netlist, inst)]
+    if spares:
+        say(f"{len(spares)} spare flops with a tied clock are in no chain, as planned")
+    outside = [inst for inst in outside if inst not in spares]
     if outside:
         problems.append(f"{len(outside)} scan flops in no chain")
         say(f"{len(outside)} scan flops are in no chain, for example {' '.join(outside[:5])}")

@@ -130,12 +130,13 @@ Python 3.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off checks of the sources (lock, design, bench, coverage, mutants), the four-state reset simulation, the ROW_BITS = 512 bench, the model's self-checks, the flow through placement with its gates, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command: sign-off checks of the sources (lock, design, bench, coverage, mutants), the four-state reset simulation, the ROW_BITS = 512 bench, the model's self-checks, the flow through placement with its gates, `signoff run --early` on the placed database, the floorplan check and the spare check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | the flow stages, each from the stage whose inputs changed; `make route` ends with the repair stage of the routed database in two passes (`flow/route_repair.tcl`) |
 | `make signoff` | builds the GDS, runs `signoff run signoff/brno_ist.toml --record` and the project's own checks of the final database (outside CI) |
 | `make check-final`, `make clock-tree`, `make scan-sim`, `make xsim`, `make xsim-netlist` | the project's own checks, each on the final database by default |
 | `make congestion-map` | draws doc/congestion.png from a global route of the clock tree database |
 | `make check-floorplan` | holds the placed database to the floorplan and scan targets |
+| `make spares`, `make spares-picture` | lists the spare cells by group, kind and region and checks their places, ties and flags (final database by default, `SPARES_DB=` for another), and draws them to doc/spares.png |
 | `make paths` | the worst paths of the placed database |
 | `python3 scripts/path_list.py FOLDER/timing/func/slow_1p08V_125C/sta.tsv` | WNS, TNS and the worst endpoints of a sign-off run |
 | `make picture` | draws doc/layout.png |
