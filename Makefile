@@ -51,7 +51,7 @@ final: sram-libs restamp stale-floorplan stale-place stale-cts stale-route
 .PHONY: route-repair
 route-repair: $(RESULTS)/5_5_repair.odb
 
-REPAIR_SCRIPTS = flow/route_repair.tcl flow/incremental_route.tcl flow/macro_outputs.tcl
+REPAIR_SCRIPTS = flow/route_repair.tcl flow/incremental_route.tcl flow/macro_outputs.tcl flow/clock_antennas.tcl
 
 $(RESULTS)/5_4_repair.odb: $(RESULTS)/5_3_fillcell.odb $(REPAIR_SCRIPTS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=5_4_repair \
@@ -93,8 +93,8 @@ MACRO_INPUTS = flow/pins.tcl flow/pin_order.txt
 TAPCELL_INPUTS = flow/rows.tcl flow/channels.tcl
 PLACE_INPUTS = flow/global_place.tcl $(wildcard flow/scan_stitch.tcl) flow/tie_share.tcl
 DETAIL_PLACE_INPUTS = flow/detail_place.tcl
-ROUTE_INPUTS = flow/route.mk flow/grt_pre.tcl
-CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/cts_post.tcl flow/clock_branches.tcl flow/clock_fanout.tcl \
+ROUTE_INPUTS = flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl flow/clock_layers.tcl flow/clock_antennas.tcl
+CTS_INPUTS = flow/cts.mk flow/cts_pre.tcl flow/clock_layers.tcl flow/cts_post.tcl flow/clock_branches.tcl flow/clock_fanout.tcl \
   flow/fence_join.tcl flow/channel_split.tcl flow/port_clocks.tcl flow/gate_balance.tcl flow/macro_outputs.tcl flow/clock_strays.tcl flow/brno_ist_func.sdc
 
 .PHONY: stale-floorplan stale-place stale-cts stale-route

@@ -669,6 +669,27 @@ The macro lead, the AXI balance and the port registers are trimmed against
 the same mean, with every arrival read midway between its early and late
 value, as the clock-tree check reads it.
 
+The clock trunks, which are the clock nets that reach no register, clock gate
+or macro clock pin, are routed on Metal4 and Metal5 only, and the tree stage
+estimates every clock wire with the resistance and capacitance of those two
+layers. Left to the router, the 1 mm port wire of clk went on Metal5 and that
+of axi_clk on Metal3, and the routed axi_clk mean moved by up to 0.3 ns
+against clk from build to build. The clk and axi_clk ports each drive a buffer beside their pin, and that
+buffer drives the 1 mm wire to the clock mux, because a port has no diffusion
+to protect a long wire from antenna charge.
+
+No clock net carries an antenna diode, since a diode is a load that the tree
+was not balanced with. When antenna repair puts a diode on a clock net in
+global routing, the diode is removed and the net gets jumpers instead. Where
+repair places no jumper, as on a vertical Metal4 run that ends at a buffer
+input, that buffer is sized up for more gate area. The stage fails when the
+net still breaks the antenna rules. The route repair
+stage and the clock-tree check fail on any diode on a clock net, and the
+check also fails on a clock net over Liberty's capacitance, slew or fanout
+limit. You can see both checks fail with
+``make clock-tree CLOCK_CASE=tests/cases/clock_antenna_diode.tcl`` and
+``CLOCK_CASE=tests/cases/clock_leaf_overloaded.tcl``.
+
 
 Timing budgets
 --------------

@@ -150,8 +150,9 @@ puts "clock_branches: [llength $taps] ungated clk tree nets"
 # the macros and along the pin channel, which then overflowed.
 # A spur longer than 150 um starts with a tap buffer at the tree net, so
 # that the tree net sees one input and not the spur's wire, which slowed the
-# whole tree by 1 ns. The two buffers take about 0.4 ns and the spur about
-# 0.4 ns per mm, and delay cells in front of the leaf make up what is left.
+# whole tree by 1 ns. The two buffers take about 0.4 ns and the spur, a
+# trunk on Metal4 and Metal5, about 0.25 ns per mm, and delay cells in front
+# of the leaf make up what is left.
 # Taps that would come late are skipped, and among the rest the latest wins,
 # so that the fewest delay cells are needed. Spurs get a repeater every
 # 500 um, which keeps the slew at the leaf's input low, along a path that
@@ -174,7 +175,7 @@ foreach leaf $leaves {
         set nearest $point
       }
     }
-    set predicted [expr {$arrival + 0.4 + 0.4 * $distance / 1000.0}]
+    set predicted [expr {$arrival + 0.4 + 0.25 * $distance / 1000.0}]
     if {$predicted > $macro_target} {
       continue
     }
@@ -259,20 +260,30 @@ puts "clock_branches: $::delay_count delay cells in the macro branch"
 
 # Delay the axi_clk tree to the register mean of clk
 # Delay cells go between the AXI clock mux and the root buffer, beside the
-# mux, where each drives only the next cell's input.
+# mux, where each drives only the next cell's input. The last steps are
+# buffers of about 0.1 ns, so that the mean ends within 0.05 ns below clk's.
+# A last delay cell of 0.2 ns had left it up to 0.2 ns late.
 set axi_mux [$block findInst u_axi_clk_mux.u_mux]
+set axi_tolerance 0.05
 for {set round 0} {$round < 16} {incr round} {
   set register_mean [mean_clock_arrival clk slow]
   set axi_mean [mean_clock_arrival axi_clk slow]
   puts [format "clock_branches: axi_clk registers at %.3f ns against %.3f ns" $axi_mean $register_mean]
-  if {$axi_mean > $register_mean - $tolerance} {
+  set gap [expr {$register_mean - $axi_mean}]
+  if {$gap < $axi_tolerance} {
     break
   }
   set output [$axi_mux findITerm X]
   set tree [$output getNet]
   set feed [add_net "axi_clock_feed_$round"]
   lassign [$axi_mux getLocation] x y
-  set master [expr {$register_mean - $axi_mean > 0.5 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+  if {$gap > 0.5} {
+    set master sg13g2_dlygate4sd3_1
+  } elseif {$gap > 0.25} {
+    set master sg13g2_dlygate4sd1_1
+  } else {
+    set master sg13g2_buf_2
+  }
   set cell [add_cell $master "axi_clock_delay_$round" [expr {double($x) / $dbu + 10}] [expr {double($y) / $dbu + 3.78 * $round}]]
   $output disconnect
   $output connect $feed

@@ -1,5 +1,8 @@
 # Brno-IST clock tree, before the tree
 
+# Route and estimate the trunks on fixed layers
+source [file join [file dirname [info script]] clock_layers.tcl]
+
 # Take the macros off the clock
 # The tree builder would balance the 14 A_CLK pins with the registers. They are
 # disconnected here and get a branch of their own after the tree, so that they
@@ -47,3 +50,32 @@ proc buffer_clock_root {mux_name buffer_name} {
 }
 buffer_clock_root u_clk_mux.u_mux clock_root_buffer
 buffer_clock_root u_axi_clk_mux.u_mux axi_clock_root_buffer
+
+# Buffer the clock inputs at their pins
+# The clock muxes stand 1 mm east of the west edge pins. A port has no
+# diffusion to drain the charge of that wire, so the router's antenna repair
+# put diodes on clk and axi_clk, and the wire was timed on the port's assumed
+# drive. A buffer beside each pin drives the long wire instead.
+proc buffer_clock_input {port_name buffer_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port [$block findBTerm $port_name]
+  set wire [$port getNet]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $buffer_name]
+  set feed [odb::dbNet_create $block ${buffer_name}_net]
+  $feed setSigType CLOCK
+  foreach iterm [$wire getITerms] {
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  [$buffer findITerm A] connect $wire
+  [$buffer findITerm X] connect $feed
+  set pin [$port getBBox]
+  set core [$block getCoreArea]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  $buffer setLocation [expr {max([$pin xMax], [$core xMin]) + 2 * $dbu}] $y
+  $buffer setPlacementStatus PLACED
+  puts "cts_pre: $buffer_name drives [$feed getName] from port $port_name"
+}
+buffer_clock_input clk clock_input_buffer
+buffer_clock_input axi_clk axi_clock_input_buffer

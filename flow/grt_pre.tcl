@@ -3,6 +3,9 @@
 # Let new cells in a channel join its fence before each legalization
 source [file join [file dirname [info script]] fence_join.tcl]
 
+# Route the clock trunks on their fixed layers
+source [file join [file dirname [info script]] clock_layers.tcl]
+
 # Route the clock nets at the default width and spacing
 # The tree builder gives 180 clock nets a non-default rule. Their wider
 # spacing crowded the channel mouths, the nets between channels then went

@@ -1,5 +1,7 @@
 # Brno-IST incremental route of a routed database
 
+source [file join [file dirname [info script]] clock_antennas.tcl]
+
 # Extract the routed wires in a separate session
 # extract_parasitics rewrites every wire of the database that it runs on. It
 # drops the router's patch shapes, and detailed_route then reads the rewritten
@@ -191,6 +193,9 @@ proc brno_incremental_route {touched_nets route_args} {
     incr rounds
   }
   puts "incremental_route: $rounds rounds of antenna repair"
+
+  # Check the clock nets for diodes
+  brno_check_clock_diodes incremental_route
 }
 
 proc brno_detailed_route {block route_args} {

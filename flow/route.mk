@@ -2,6 +2,7 @@
 
 # Global routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 # Repair after global routing legalizes its buffers inside repair_design,
 # with the placer's default reach of 240 um, which can't take a buffer off
 # the macro column, and the stage stopped there (DPL-0036). Timing is

@@ -40,9 +40,19 @@ check-final: checks-vars
 
 # Measure the clock tree in each mode at each corner
 # Each session's log and report go to build/checks, and the table of all
-# sessions is printed at the end.
+# sessions is printed at the end. A case from tests/cases damages a copy of
+# the database first, for example
+# make clock-tree CLOCK_CASE=tests/cases/clock_antenna_diode.tcl
+CLOCK_CASE ?=
+
 clock-tree: checks-vars
 	@eval "$$(grep -E '^export (PLATFORM_DIR|SLOW_LIB_FILES|FAST_LIB_FILES)=' $(CHECKS_VARS))"; status=0; \
+	db=$(CLOCK_DB); \
+	if [ -n "$(CLOCK_CASE)" ]; then \
+	  db=$(CHECKS_WORK)/clock_case.odb; \
+	  echo "clock-tree: applying $(CLOCK_CASE) to a copy of $(CLOCK_DB)"; \
+	  CASE_DB=$(CLOCK_DB) CASE_OUT=$$db openroad -no_init -no_splash -threads 1 -exit $(CLOCK_CASE) || exit 1; \
+	fi; \
 	for mode in $(CLOCK_MODES); do \
 	  for corner in $(CLOCK_CORNERS); do \
 	    case $$mode in func) sdc="$(CLOCK_SDC_func)";; shift) sdc="$(CLOCK_SDC_shift)";; esac; \
@@ -50,10 +60,10 @@ clock-tree: checks-vars
 	                     fast) libs="$$FAST_LIB_FILES"; spef="$(CLOCK_SPEF_fast)";; esac; \
 	    stem=$(CHECKS_WORK)/clock_$${mode}_$$corner; \
 	    rm -f $$stem.rpt $$stem.summary; \
-	    echo "clock-tree: $$mode $$corner started on $(CLOCK_DB)"; \
+	    echo "clock-tree: $$mode $$corner started on $$db"; \
 	    start=$$(date +%s); \
-	    CLOCK_DB=$(CLOCK_DB) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC="$$sdc" CLOCK_LIBS="$$libs" \
-	      CLOCK_SPEF="$$spef" CLOCK_RC=$$PLATFORM_DIR/setRC.tcl CLOCK_REPORT=$$stem.rpt \
+	    CLOCK_DB=$$db CLOCK_MODE=$$mode CLOCK_CORNER=$$corner CLOCK_SDC="$$sdc" CLOCK_LIBS="$$libs" \
+	      CLOCK_SPEF="$$spef" CLOCK_RC="$$PLATFORM_DIR/setRC.tcl flow/clock_layers.tcl" CLOCK_REPORT=$$stem.rpt \
 	      $(CHECKS_OPENROAD) scripts/clock_tree.tcl > $$stem.log 2>&1 || status=1; \
 	    grep '^clock_tree: ' $$stem.log || { echo "clock-tree: $$mode $$corner gave no result, see $$stem.log"; status=1; }; \
 	    echo "clock-tree: $$mode $$corner ended after $$(( $$(date +%s) - start )) s"; \

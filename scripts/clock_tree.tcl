@@ -82,7 +82,7 @@ proc clock_tree::record_constraints {} {
 }
 
 # Walk a clock from its source ports through buffers, gates and muxes
-# Returns a list of {net driver loads} with the loads as STA pins.
+# Returns a list of {net driver loads net_object} with the loads as STA pins.
 proc clock_tree::tree_nets {clock} {
     set nets {}
     set seen {}
@@ -115,7 +115,7 @@ proc clock_tree::tree_nets {clock} {
             $outputs finish
         }
         $pins finish
-        lappend nets [list $name $driver $loads]
+        lappend nets [list $name $driver $loads $net]
     }
     return $nets
 }
@@ -150,7 +150,7 @@ proc clock_tree::main {} {
     set signed_corner [expr {$corner eq "slow"}]
 
     # Check every input before loading
-    foreach file [concat [list $database $layer_rc] $constraints $libraries [expr {$spef eq "none" ? {} : $spef}]] {
+    foreach file [concat [list $database] $layer_rc $constraints $libraries [expr {$spef eq "none" ? {} : $spef}]] {
         if {![file readable $file]} {
             error "$file is missing"
         }
@@ -164,7 +164,9 @@ proc clock_tree::main {} {
     }
 
     # Annotate parasitics
-    source $layer_rc
+    foreach file $layer_rc {
+        source $file
+    }
     if {$spef eq "none"} {
         estimate_parasitics -placement
         set parasitics estimated
@@ -281,7 +283,11 @@ proc clock_tree::main {} {
     }
     say "[dict size $port_registers] port registers of [llength $inputs] inputs and [llength $outputs] outputs, up to [ns $port_offset_max] ns from their mean"
 
-    # Walk the tree for fanout and slew
+    # Walk the tree for fanout, slew, Liberty's limits and diodes
+    set block [ord::get_db_block]
+    set diodes {}
+    set limit_misses {}
+    set limit_reports {}
     set tree_rows {}
     set fanout_max 0
     set fanout_misses {}
@@ -292,8 +298,21 @@ proc clock_tree::main {} {
         set limits [expr {[dict exists $clock_slew_limits $clock] ? [dict get $clock_slew_limits $clock] : {}}]
         set limit [expr {[llength $limits] ? [tcl::mathfunc::min {*}$limits] : ""}]
         foreach entry [tree_nets [get_clocks $clock]] {
-            lassign $entry net driver loads
+            lassign $entry net driver loads net_object
             set fanout [llength $loads]
+            foreach pin $loads {
+                set master [[ord::get_db] findMaster [get_property [$pin instance] ref_name]]
+                if {$master ne "NULL" && [$master getType] eq "CORE_ANTENNACELL"} {
+                    dict set diodes [get_full_name [$pin instance]] $net
+                }
+            }
+            sta::redirect_string_begin
+            report_check_types -net $net_object -max_capacitance -max_slew -max_fanout -violators
+            set text [sta::redirect_string_end]
+            if {[string trim $text] ne ""} {
+                lappend limit_misses $net
+                lappend limit_reports $text
+            }
             lappend tree_rows [list $clock $net $fanout]
             set fanout_max [expr {max($fanout_max, $fanout)}]
             if {$fanout > $fanout_limit} {
@@ -310,6 +329,19 @@ proc clock_tree::main {} {
         }
     }
     say "[llength $tree_rows] clock tree nets, fanout up to $fanout_max, slew up to [ns $tree_slew_max] ns"
+
+    # Find diodes on clock nets of every mode
+    foreach instance [$block getInsts] {
+        if {[[$instance getMaster] getType] ne "CORE_ANTENNACELL"} continue
+        foreach iterm [$instance getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+                dict set diodes [$instance getName] [$net getName]
+            }
+        }
+    }
+    set diode_misses [lmap {instance net} $diodes {format "%s on %s" $instance $net}]
+    say "[dict size $diodes] antenna diodes on clock nets, [llength $limit_misses] clock tree nets over a Liberty limit"
 
     # Judge the figures
     set lead_misses [lmap row $macro_rows {
@@ -332,6 +364,10 @@ proc clock_tree::main {} {
         "[dict size $port_registers] within [ns $port_offset_max] ns of their clock's mean, limit [expr {100 * $port_offset_share}]% of the period[miss_list $port_misses]"
     judge "fanout" [expr {![llength $fanout_misses]}] \
         "[llength $tree_rows] nets, up to $fanout_max loads, limit $fanout_limit[miss_list $fanout_misses]"
+    judge "antenna diodes" [expr {![llength $diode_misses]}] \
+        "[llength $diode_misses] on clock nets, none allowed[miss_list $diode_misses]"
+    judge "clock net limits" [expr {![llength $limit_misses]}] \
+        "[llength $limit_misses] of [llength $tree_rows] nets over Liberty's capacitance, slew or fanout limit[miss_list $limit_misses]"
     if {[dict size $clock_slew_limits]} {
         judge "clock path slew" [expr {![llength $slew_misses]}] \
             "up to [ns $tree_slew_max] ns at the tree's pins, limits [join [lmap {clock limits} $clock_slew_limits {format "%s %s ns" $clock [tcl::mathfunc::min {*}$limits]}] ", "][miss_list $slew_misses]"
@@ -377,6 +413,16 @@ proc clock_tree::main {} {
     puts $out "Clock tree nets with the most loads"
     foreach row [lrange [lsort -integer -decreasing -index 2 $tree_rows] 0 9] {
         puts $out [format "  %-8s %-60s %5d" {*}$row]
+    }
+    puts $out ""
+    puts $out "Antenna diodes on clock nets"
+    foreach line $diode_misses {
+        puts $out "  $line"
+    }
+    puts $out ""
+    puts $out "Clock tree nets over a Liberty limit"
+    foreach text [lrange $limit_reports 0 9] {
+        puts $out [string trimright $text]
     }
     puts $out ""
     puts $out "Clock tree pins with the highest slew"
