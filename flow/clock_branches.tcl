@@ -4,8 +4,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tolerance 0.1
 
-# Aim the lead at 1.1 ns
-set lead_target 1.1
+# Aim the lead at 1.0 ns
+# The trim leaves each leaf's lead up to 0.1 ns above its aim, and with the
+# trunks on fixed layers the routed register mean has read up to 0.12 ns
+# later than the estimate (run 25, 1.32 ns on a 1.1 ns aim). An aim of 1.0 ns
+# keeps both ends inside the band of 0.90 to 1.30 ns.
+set lead_target 1.0
 
 # Read the rising arrival of clk or axi_clk at a pin, slow corner, in ns
 # The arrival is taken midway between the early and the late one, as the

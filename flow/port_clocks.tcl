@@ -5,12 +5,14 @@
 # the ports stay within 2% of the period of it (0.15 ns for clk). The chains
 # are stitched from the south-west corner, next to the clock root, so some of
 # their first and last registers came up to 0.25 ns early. Each register more
-# than 0.12 ns early gets a cell of its own in front of its clock pin, at the
+# than 0.08 ns early gets a cell of its own in front of its clock pin, at the
 # slow corner a sg13g2_buf_1 (about 0.1 ns) or, beyond 0.2 ns early, a
 # sg13g2_dlygate4sd1_1 (about 0.22 ns). Arrivals are read as the mean is,
 # without the derates.
 set block [ord::get_db_block]
-set early_limit 0.12
+# The limit keeps 0.07 ns of the band for the routed wires, which read one
+# register 0.045 ns earlier than the estimate (run 25).
+set early_limit 0.08
 set budget_ports [get_ports {chain_so* chain_si* chain_se capture_* quiesce_* core_release fault s_axi_* \
   dft_scan_in* dft_scan_out*}]
 

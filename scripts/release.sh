@@ -5,6 +5,9 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=${RELEASE_OUT:-build/release}
+# A first build of new base layers records its figures with --record, since
+# the release bars compare them with the figures recorded before.
+signoff_flag=${RELEASE_SIGNOFF:---release}
 summary=$out/summary.tsv
 mkdir -p "$out"
 printf 'step\tstarted\tseconds\tstatus\tverdict\n' > "$summary"
@@ -38,10 +41,10 @@ fi
 # The revision's rounds start from the base's routed database and run beside
 # the base's sign-off. The project's own checks share build folders, so they
 # run one after the other afterwards.
-step base-signoff make signoff-run SIGNOFF_RECORD=--release &
+step base-signoff make signoff-run SIGNOFF_RECORD=$signoff_flag &
 base_job=$!
 ( step eco-build make eco-final && \
-  step eco-signoff make eco-signoff-run SIGNOFF_RECORD=--release ) &
+  step eco-signoff make eco-signoff-run SIGNOFF_RECORD=$signoff_flag ) &
 eco_job=$!
 wait $base_job
 wait $eco_job

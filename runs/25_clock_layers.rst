@@ -1,4 +1,4 @@
-Run 24: clock trunks on fixed layers
+Run 25: clock trunks on fixed layers
 ====================================
 
 Run 21's axi_clk mean came out 0.340 ns before clk's on sign-off's wires, the
