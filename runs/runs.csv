@@ -23,3 +23,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 23_release,2026-12-25,992bb0f,release base (signoff --release),0.207,0,0.039,0,0,785940
 23_release,2026-12-25,992bb0f,release eco round 1 at 7.25 ns (signoff --release),0.129,0,0.039,0,0,785964
 24_routed_repair_check,2026-12-25,9fcffa5+repair,route repair on run 23's 5_3_fillcell.odb (signoff --only slack),0.313,0,0.039,,0,
+25_clock_layers,2026-12-25,9fcffa5+clock,tree and route from run 23's 3_place.odb (route repair after),0.333,0,0.046,0,0,
