@@ -313,3 +313,111 @@ linted both sizes and synthesized the sequencer alone.
        the last place's pack select.
      - *Brno-IST specification*, "Units"
 
+
+
+Spare cells and clock layers
+----------------------------
+
+The base layers of release 1.1 add the spare cells and route the clock trunks
+on fixed layers.  A review of that change had only the requirements, the
+changed specification and the scripts that add the spares and the clock
+layers, and reasoned its cases from them without running anything.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - Read literally, the "connected" rule counts every spare, since each
+       has supply pins on nets that no tie drives.
+     - high
+     - The rule names signal pins only, as ``scripts/check_eco.py`` already
+       counted them (supply pins are skipped).
+     - *Brno-IST specification*, "Instance budget"; ``make eco-check`` on
+       the first build of release 1.1 (0 connected)
+   * - P2
+     - A fix that uses spares changes the function, and the ECO revision is
+       proved equivalent to the frozen netlist, so it can't be a round.
+     - medium
+     - A fix with spares makes a new base revision: RTL changed, netlist
+       proved against it, base signed off again, rounds redone.
+     - *Brno-IST specification*, "Using a spare"
+   * - P3
+     - The requirements ask that every cell serve the function, and spares
+       serve none until a fix connects them.
+     - medium
+     - Not changed.  The rule is read as one of the RTL, which holds no
+       spare.  The spares are added by the flow at placement for metal-only
+       fixes, as the specification's "Spare cells" section states.  No
+       waiver is recorded.
+     -
+   * - P4
+     - A spare flop has no clock that it can join, because the leaves are
+       built up to the fanout limit of 8.
+     - medium
+     - The group's buffer is connected as a leaf of its own from a trunk net
+       below the limit, and the clock-tree check is run again.  Not tried on
+       a database.
+     - *Brno-IST specification*, "Using a spare"
+   * - P5
+     - The channels, which hold 30.2% of the cell area, have no spares.
+     - medium
+     - Not changed.  The channels' fences are exclusive and their mouths
+       crowded.  A fix to channel logic uses the group nearest to the mouth.
+     - *Brno-IST specification*, "Using a spare"
+   * - P6
+     - test_clk gets no buffer of the flow's own at its pin, and its nets are
+       signal nets in OpenDB, so the flow's diode rule does not cover them.
+     - medium
+     - Open.  The port buffer that the flow's floorplan stage puts on every
+       input drives test_clk's 1 mm wire, and the own clock-tree check, which
+       walks the test_clk tree in the shift mode, fails on a diode there.
+     - ``make clock-tree`` (shift mode) on the first build of release 1.1
+   * - P7
+     - The sizing fallback for clock antennas takes only buffer sinks, and
+       it runs after the balance trims without trimming again.
+     - medium
+     - Open.  A clock net that it can't protect stops the global route stage
+       (FLW-941), and any diode on a clock net stops it (FLW-940), so no
+       such build goes on.  The clock-tree check after sign-off judges the
+       balance on the routed wires.
+     - the global route stage's log; ``make clock-tree``
+   * - P8
+     - The ECO rounds do not read the clock layer rule.
+     - low
+     - Open.  The rounds size data cells only, and the incremental route
+       fails on a diode on a clock net.
+     - ``flow/incremental_route.tcl``
+   * - P9
+     - The tree stage estimates leaf nets on Metal4 and Metal5, while the
+       router keeps them on the signal layers.
+     - low
+     - The macro lead aims at 1.0 ns and the port register trim starts at
+       0.08 ns early, which leave room for the routed register mean to come
+       0.12 ns later than the estimate (run 25).  The estimate itself is
+       unchanged.
+     - ``make clock-tree`` on sign-off's SPEF
+   * - P10
+     - The plan put the clock mux at the west end of the pin channel, and
+       also 1 mm from the pins.
+     - low
+     - The mux stands at the channel's east mouth, about 990 um east of the
+       clock pins.
+     - *Brno-IST specification*, "Clock tree"
+   * - P11
+     - The base instance count was given for run 14 and for release 1.0.
+     - low
+     - One figure, release 1.0's 38,710, stands in the budget rule.
+     - *Brno-IST specification*, "Instance budget"
+   * - P12
+     - A logic cell whose input moves onto a spare's output fits no kind of
+       the counting rule.
+     - low
+     - A kind "reconnected" counts it, in the rule and in
+       ``scripts/check_eco.py``.
+     - ``make eco-check ECO_CASE=tests/cases/eco_load_reconnected.tcl``

@@ -800,6 +800,29 @@ removes a do-not-touch or fixed cell, nor buffers a do-not-touch net.  The
 repair and ECO stages lock only the PLACED cells around their legalization,
 so the spares stay FIRM through them.
 
+Using a spare
+^^^^^^^^^^^^^
+
+A spare is used for a change of function, so the change makes a new base
+revision and is not a round of the timing ECO.  The fix goes into the RTL,
+the netlist with the connected spares is proved equivalent to the changed
+RTL, the base is signed off again, and the rounds of the 138 MHz revision
+start again from it.  The change is counted by the rule under "Instance
+budget", so a connected spare and every load moved onto it count as
+touched.
+
+A spare flop needs a clock.  The clk leaves are built up to the fanout limit
+of 8, so a spare flop is not hung on a leaf.  The group's sg13g2_buf_4 is
+connected as a leaf of its own from the nearest trunk net that is below the
+limit, and the clock-tree check is run again on the changed database.  To
+put a spare flop into a chain, its SCD takes one chain flop's Q, its Q goes
+to the next flop's SCD and its SCE to the scan enable, which makes that chain
+one flop longer.
+
+The channels hold no spares, because their fences are exclusive and their
+mouths already use most of their tracks.  A fix to channel logic uses the
+group nearest to the channel's east mouth.
+
 The spares add 0.27 points to the utilization of the fixed outline.  The
 placed database came to 49.29% with them, against 49.03% for release 1.0's
 placement without them, and the final database is expected at about 52.3%,
@@ -810,8 +833,9 @@ windows.
 Clock tree
 ----------
 
-The clk tree is rooted at the clock mux at the west end of the channel that
-carries the west pins.  The tree clocks the 14 macros' A_CLK pins about 1.1 ns
+The clk tree is rooted at the clock mux at the east mouth of the channel that
+carries the west pins, about 990 um east of the clock pins, with the axi_clk
+mux beside it.  The tree clocks the 14 macros' A_CLK pins about 1.1 ns
 before the mean arrival at the registers, at the slow corner.  The reason is
 given under the timing budgets below.  Delay cells go only on the write-data
 and address pins that are still short of hold on the routed database.  Keep the
@@ -1468,10 +1492,15 @@ every touched instance counts once:
        (a change of placement status alone is no move)
    * - connected
      - a spare (its name begins with ``spare_``) whose master and place are
-       the same, and one of whose pins is on a net that no tie cell drives
+       the same, and one of whose signal pins is on a net that no tie cell
+       drives (supply pins are not counted)
    * - rewired
      - the master and place are the same, and the cell's input pins keep
        their nets but exchange them (a pin swap of the resizer)
+   * - reconnected
+     - the master and place are the same, and an input pin is on another
+       net than in the base (a load moved onto a spare's output, or behind a
+       new buffer)
 
 The spare cells count as base instances like any other cell, and a spare
 that a change connects to the logic counts as touched.  A spare that no kind
@@ -1479,8 +1508,8 @@ counts must keep its master, place, FIRM status, do-not-touch flag and the
 tie of every input, so that it stays usable for the next change.
 
 A cell that a round renames counts as one removed and one added.  The budget
-is 3% of the base's count, rounded down, which is 1,336 of 44,566 for the base
-of run 14.  Because the comparison is always with the base, a cell that two
+is 3% of the base's count, rounded down, which was 1,161 of 38,710 for the
+base of release 1.0 (release run 23).  Because the comparison is always with the base, a cell that two
 rounds touch counts once, and a cell that a later round puts back as it was
 counts no more.  Each round also stops on its own limit (``ECO_ROUND_LIMIT``,
 450 by default) before it routes.

@@ -12,7 +12,7 @@ BUDGET_PCT = 3.0
 SPARE_PREFIX = "spare_"
 TIE_MASTERS = {"sg13g2_tielo", "sg13g2_tiehi"}
 FIXED = ("FIRM", "LOCKED")
-KINDS = ("added", "removed", "resized", "moved", "connected", "rewired")
+KINDS = ("added", "removed", "resized", "moved", "connected", "rewired", "reconnected")
 
 
 class Report:
@@ -132,6 +132,8 @@ def count_touched(base, revision):
             touched.append(("connected", name, old_master, new_master))
         elif swapped_pins(was, now):
             touched.append(("rewired", name, old_master, new_master))
+        elif input_nets(was) != input_nets(now):
+            touched.append(("reconnected", name, old_master, new_master))
     return len(before), touched, shifted
 
 
