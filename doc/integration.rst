@@ -582,7 +582,8 @@ Every input of a spare is tied and every output is open.  The flops' reset
 is tied inactive and their clock, data and scan inputs low, and they are
 in no scan chain.  The spares and their tie nets carry the do-not-touch
 flag, and the cells are FIRM.  They add 10,567 um2 to the cells and bring
-the utilization of the fixed outline to about 52.3%.
+the utilization of the fixed outline of 1,732.5 x 2,310 um to 52.27%
+(run 26).
 
 A metal-only change uses them as follows:
 

@@ -708,8 +708,8 @@ Amount
 
 The 480 spare cells are 1.2% of the 38,710 instances that the counting rule
 of the ECO revision finds in release 1.0's base ("Instance budget" below).
-With the spares and their 192 ties the base holds about 39,380 instances,
-and the budget of 3% is then 1,181.  A metal-only change that used every
+With the spares and their 192 ties the base of run 26 holds 39,310
+instances by that rule, and the budget of 3% is then 1,179.  A metal-only change that used every
 spare would touch 480 instances, less than half of that budget, which leaves
 the rest for the timing rounds of the same revision.  The spares take
 10,567 um2, 0.27% of the core.
@@ -825,9 +825,9 @@ group nearest to the channel's east mouth.
 
 The spares add 0.27 points to the utilization of the fixed outline.  The
 placed database came to 49.29% with them, against 49.03% for release 1.0's
-placement without them, and the final database is expected at about 52.3%,
-against 52.03% in release 1.0.  Both stay inside the floorplan check's
-windows.
+placement without them.  The final database of run 26 holds 2,055,290 um2
+of cells and macros, 52.27% of the core, against 52.03% in release 1.0.
+Both stay inside the floorplan check's windows.
 
 
 Clock tree

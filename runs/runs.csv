@@ -24,3 +24,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 23_release,2026-12-25,992bb0f,release eco round 1 at 7.25 ns (signoff --release),0.129,0,0.039,0,0,785964
 24_routed_repair_check,2026-12-25,9fcffa5+repair,route repair on run 23's 5_3_fillcell.odb (signoff --only slack),0.313,0,0.039,,0,
 25_clock_layers,2026-12-25,9fcffa5+clock,tree and route from run 23's 3_place.odb (route repair after),0.333,0,0.046,0,0,
+26_first_build,2026-12-26,929481c,first build of release 1.1 base (signoff --record),0.217,0,0.051,0,0,795424
+26_first_build,2026-12-26,929481c,first build of release 1.1 eco round 1 at 7.25 ns (signoff --record),0.151,0,0.051,0,0,795438
+27_second_build,2026-12-26,929481c,repeat of run 26 (views only; databases and manifests equal to run 26),,,,,,

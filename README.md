@@ -11,12 +11,13 @@ OpenROAD-flow-scripts: the base revision at 133 MHz (7.52 ns), and later a
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the base's final database of release 1.0 (release run 23
-of commit 992bb0f): the column of twelve data macros on the west edge with
-its six pin channels, the two check macros at the ends of the east region
-and the TopMetal1 straps.  `doc/congestion.png` is the global route usage
-of the same run's clock tree database (`make congestion-map`; the flow's
-global route had no overflow; the macros read as full).
+The picture shows the base's final database of the first build of
+release 1.1 (run 26 of commit 929481c): the column of twelve data macros on
+the west edge with its six pin channels, the two check macros at the ends of
+the east region and the TopMetal1 straps.  `doc/spares.png` shows the 32
+spare groups of the same database.  `doc/congestion.png` is the global
+route usage of release 1.0's clock tree database (release run 23,
+`make congestion-map`; the macros read as full).
 
 ## Release 1.0
 
@@ -61,62 +62,123 @@ record check reads, still holds the figures of run 21 and ECO round 1 on
 run 21 (`runs/21_repair_margins.rst`, `runs/22_eco_round_1.rst`); the
 release's figures lie within its 2%.
 
+## Release 1.1, first build
+
+Release 1.1 keeps release 1.0's function, pins, outline, macro placement,
+clocks and targets, and changes the base layers.  No file of rtl/ changed.
+What changed from 1.0:
+
+- Spare cells: 480 spares in 32 groups of 15 (two reset scan flops, XOR,
+  XNOR, multiplexers, NAND, NOR, AOI, OAI, an inverter and a buffer) with
+  192 ties of their own, on a 4 x 8 grid over the east region, none in the
+  channels, tied, open, FIRM, do-not-touch and outside the chains
+  (*Brno-IST specification*, "Spare cells"; picture `doc/spares.png`).
+- Clock tree: the trunks route on Metal4 and Metal5 and the tree stage
+  estimates them there, a buffer drives each clock pin's 1 mm wire, and no
+  clock net may carry an antenna diode (the flow and the own clock-tree check
+  fail on one).
+- Routed repair: a changed net is timed on a scaled estimate, and the second
+  repair stage judges itself on extracted routed wires after its incremental
+  route (0.15 ns setup, 0.02 ns hold) and stops the build where it can't.
+- A repeatable build: every list of design objects is ordered by name, and
+  the hand-off GDS and SPEF carry a fixed date.
+
+The first build of release 1.1 is run 26 (`runs/26_first_build.rst`):
+`make release` with `RELEASE_SIGNOFF=--record` on a fresh clone of commit
+929481c, beside the project, with an empty build folder and an empty HOME.
+Run 27 built the same commit in a second clone at the same time.
+
+| Target | Specification | Base, 7.52 ns | ECO revision, 7.25 ns |
+|---|---|---|---|
+| Sign-off verdict (`signoff run --record`) | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks |
+| Setup, slow corner | 0 | +0.217 ns | +0.151 ns |
+| Hold, every corner and mode | 0 | +0.051 ns | +0.051 ns |
+| Setup at 7.25 ns | 0 after the rounds | -0.053 ns, 1 endpoint (ECO start) | +0.151 ns |
+| Clock tree on sign-off's SPEF | lead 0.90 to 1.30 ns, axi_clk within 0.15 ns, no diode | lead 0.923 to 1.282 ns, axi_clk -0.095 ns, 0 diodes | passed |
+| Cells | about 31,000 (at most 62,000) | 34,970 synthesized, 39,310 instances by the ECO counting rule (480 spares and 192 spare ties among them), 795,424 um2 | 5 resized, 5 of 39,310 (budget 1,179) |
+| Utilization of 1,732.5 x 2,310 um | | 52.27% | 52.27% |
+| Static IR drop | 2% per rail | 0.28% | 0.29% |
+| Power (workload) | | 64.7 mW | 67.1 mW |
+| Equivalence, frozen | proved, frozen | passed with the spares | equiv and frozen passed |
+| Project's own checks | pass | all passed | all passed |
+
+Every figure of the table comes from run 26 of commit 929481c.
+
 ## Status
 
-Closed: both revisions and release 1.0.  The base revision at 7.52 ns was
-first signed off by run 21, one `make signoff` on a clean clone of commit
-2da6d14 (SIGNOFF PASS, `signoff/pending` empty).  **Netlist freeze**: the
-base's netlist is frozen at commit 2da6d14 (RTL, constraints and flow); no
-file of rtl/, flow/, the Makefile, design.json or signoff/ has changed
-since.  The 138 MHz revision is ECO round 1 (`eco/round_1.tcl` of commit
-1fc2efe, sizing only) on the base's routed database, signed off with the
-eco variant of the sign-off configuration, which holds 7.25 ns and
-14.5 ns and compares the revision with the base (`[frozen]`).
+Release 1.0 (commit 992bb0f, tag `v1.0`) stands as signed off.  Release 1.1
+is built but not yet released: its first build passed both sign-offs and
+every own check, and a second clean build of the same commit gave the same
+databases and hand-off manifests.  Still to come is the release run, one
+`make release` with the release bars on a fresh clone of the commit that
+holds run 26's manifests; it passes only if its manifests equal them.
 
-Also closed: the specification and interface (doc/), the review table,
-the reference model, the RTL with all 14 macros, the testbench (16 runs,
-100% line and branch coverage, both mutant draws passing, every survivor of
-both draws proved unseen by `make prove-mutants`, one step of the reset
-synchronizer's proof argued from the RTL), the constraints of both modes,
-scan in 16 chains, floorplan, pins, grid, shared tie cells, the clock tree
-with the macro lead (1.07 to 1.26 ns in the release) and balanced gated
-branches, routing, the repair stage that routes only the nets it touched
-(0.3 and then 0.2 ns of setup margin, then passes on the routed,
-extracted wires until they hold 0.15 ns, and sizing of macro input
-drivers), the flow's extraction scaled to sign-off's (`make correlate`:
-within 6 ps in setup and 17 ps in hold on run 21), the ECO round stage with
-its sign-off variant, its count of touched cells and its frozen-layout
-check, the hand-off views (`make handoff`) and the integration notes
-(doc/integration.rst), which give release 1.0's figures.
+Closed for release 1.1:
+
+- A repeatable build.  Every list of design objects that the flow, the ECO
+  round and the hand-off walk is ordered by name or coordinates (the pin
+  channels' fence members and the shared ties were ordered by OpenDB
+  handle), and the hand-off GDS and SPEF are dated from `SOURCE_DATE_EPOCH`
+  or 1 January 1970.  Runs 26 and 27, two clean clones of 929481c, gave the
+  same databases at every stage and equal manifests for both revisions.
+- The clock tree on the routed wires (run 25, run 26).  The trunks route on
+  Metal4 and Metal5 and are estimated there, each clock pin drives its long
+  wire through a buffer, the macro lead aims at 1.0 ns and port registers
+  are trimmed from 0.08 ns early.  No clock net carries an antenna diode:
+  global routing replaces one by jumpers or a larger buffer, the flow stops
+  on any that remains, and the own clock-tree check fails on a diode or on a
+  load over a limit (seen failing on `tests/cases/clock_antenna_diode.tcl`
+  and `clock_leaf_overloaded.tcl`).
+- The routed repair (run 24, run 26).  Its own timing had left
+  u_crc.partial[95] 0.18 ns better than the routed wires, through one net
+  timed on its placement estimate.  Changed nets are now timed on a scaled
+  estimate, and the last stage is judged on extracted routed wires after its
+  incremental route.  Run 26: +0.215 ns in the flow, +0.217 ns at sign-off;
+  `make correlate` within 11 ps in setup and 30 ps in hold.
+- Spare cells (*Brno-IST specification*, "Spare cells"; doc/integration.rst,
+  "Spare cells"; `make spares`).  eco-check counts a connected spare and a
+  load moved onto it, and fails on a spare that lost its place, flag or tie.
+- Both revisions signed off on the new base (run 26, `--record`, figures in
+  `runs/signoff.csv`), with ECO round 1 planned again from the new base's
+  path list at 7.25 ns.  The one cell that sign-off's frozen check counted
+  as moved in run 23 (two in run 26) is a resized cell that the legalizer
+  shifted by one site; eco-check lists those apart and counts them once.
+- A review of the changed plan (P1 to P12 in doc/design_review.rst).
+
+Also closed, from release 1.0: the specification and interface (doc/), the
+review table, the reference model, the RTL with all 14 macros, the
+testbench (16 runs, 100% line and branch coverage, both mutant draws
+passing, every survivor proved unseen by `make prove-mutants`), the
+constraints of both modes, scan in 16 chains, floorplan, pins, grid, shared
+tie cells, routing, the ECO round stage with its sign-off variant, the
+hand-off views (`make handoff`) and the integration notes
+(doc/integration.rst), which still give release 1.0's figures except for
+the spare cells.
 
 What is open:
 
-- The flow does not repeat bit for bit.  The release run built the same
-  sources as run 21 and came within the record's 2%, but its placement,
-  tree and views differ: `flow/channels.tcl` adds the pin channels' cells to
-  their fences in the order of `lsort -unique` on OpenDB handles (memory
-  addresses), and the legalizer follows that order; `flow/tie_share.tcl`
-  sorts tie cells the same way.  Synthesis and every log up to the
-  placement resize were the same as run 21's.  Sorting by name would fix
-  it; that changes the base after its freeze and was left to a later
-  revision.  A rebuild of release 1.0 therefore gives other checksums than
-  its manifests.
-- The tree differs with it.  Run 21's tree failed the project's clock-tree
-  check (delaynet_17_clk with 16 antenna diodes, 24 loads against the
-  fanout limit of 8; axi_clk mean 0.340 ns before the clk mean); the
-  release's tree passed it (fanout up to 8, axi_clk 0.102 ns after).
-  Antenna repair at global routing can still put diodes on a clock net;
-  nothing in the flow keeps them off.
-- The clock tree costs 22 of the worst 50 paths of the release base at
-  7.25 ns more than 0.1 ns (`scripts/clock_cost.tcl`, at most 0.292 ns):
-  about 0.22 ns of derate on the 20 paths whose clocks part at the root
-  buffer.  The insertion delay (2.85 ns at the slow corner) was not
-  shortened, since the revision met 7.25 ns by sizing.
-- At the release bars the sign-off command's DRC leaves out the kit's extra
-  rules (over 10,000 cells).  They were run on the release's GDS of both
-  revisions by `signoff run --only drc` (without `--release`, own --out)
-  after the release run: drc passed, 3 of 3 items, 33 min each.  Density
-  was never checked, and the block holds no metal fill (the chip's).
+- The release run of release 1.1, and with it the tag `v1.1`.  Run 26 ran
+  without the release bars; its figures are recorded, so the release run's
+  record check compares with them.
+- The clock tree passes with little room in run 26: the macro leads are
+  0.923 to 1.282 ns in a band of 0.90 to 1.30 ns, and the axi_clk mean is
+  0.095 ns before clk's against 0.15 ns.  The tree stage still estimates the
+  leaf nets on the trunk layers, so the routed clk mean came 0.11 ns later
+  than the estimate.  Since the build repeats, every build of this commit
+  gives these figures; a change to the tree stage moves them.
+- Review findings left open: test_clk's nets are signal nets to the flow's
+  diode rule (the own check covers them in the shift mode), the antenna
+  sizing fallback takes only buffer sinks and stops the stage otherwise,
+  and the ECO rounds do not read the clock layer rule (P6 to P8).
+- Run 27 did not reach a sign-off verdict of its own: with four sign-off
+  runs at once the machine ran out of memory, and its views were written
+  from sign-off's parasitics check alone.
+- The clock tree costs 36 of the worst 50 paths of run 26's base at
+  7.25 ns more than 0.1 ns (`scripts/clock_cost.tcl`), mostly about 0.21 ns
+  of derate on paths whose clocks part at the root buffer.
+- Density was never checked, and the block holds no metal fill (the chip's).
+  Without `--release` the sign-off command also runs the kit's extra DRC
+  rules, which passed in run 26.
 
 Stages of the flow are kept across a fresh checkout when the content of their
 inputs is unchanged (`scripts/restamp.sh`); any change of content makes the
@@ -142,7 +204,7 @@ Python 3.
 | `python3 scripts/path_list.py FOLDER/timing/func/slow_1p08V_125C/sta.tsv` | WNS, TNS and the worst endpoints of a sign-off run |
 | `make picture` | draws doc/layout.png |
 | `make eco`, `make eco-check`, `make eco-signoff` | the 138 MHz revision by ECO rounds from the base's final database, its frozen-layout and budget check, and its sign-off |
-| `make release` | the release run: the base, then both revisions' sign-off at the release bars side by side, the own checks, the hand-off views and a comparison of their manifests with runs/ (`scripts/release.sh`, summary in build/release/summary.tsv) |
+| `make release` | the release run: the base, then both revisions' sign-off at the release bars side by side, the own checks, the hand-off views and a comparison of their manifests with runs/ (`scripts/release.sh`, summary in build/release/summary.tsv); `RELEASE_SIGNOFF=--record` records the figures instead of applying the release bars, for the first build of new base layers |
 | `make handoff` | the views of each revision (GDS, LEF, netlist, SPEF and Liberty at three corners, SDC of both modes) with a manifest in runs/ |
 | `make correlate` | the flow's slack against sign-off's at sign-off's worst 20 setup and hold endpoints |
 | `make prove-mutants` | the proofs that the mutant survivors can't be seen at the ports, and their bad inputs (tests/formal/mutants.rst) |
