@@ -57,10 +57,9 @@ Every figure of the table comes from release run 23 of commit 992bb0f:
 the sign-off reports of both revisions, the ECO round's log and
 `make eco-check`, and `scripts/clock_cost.tcl` for the 7.25 ns figure of the
 base (`runs/23_release.rst`, rows 23 of `runs/runs.csv`, the last row of
-`runs/eco_rounds.csv`).  `runs/signoff.csv`, which the sign-off command's
-record check reads, still holds the figures of run 21 and ECO round 1 on
-run 21 (`runs/21_repair_margins.rst`, `runs/22_eco_round_1.rst`); the
-release's figures lie within its 2%.
+`runs/eco_rounds.csv`, row 1 of commit 992bb0f).  The release's record
+check compared them with run 21's figures, which `runs/signoff.csv` then
+held; it now holds run 26's, the first build of release 1.1.
 
 ## Release 1.1, first build
 
