@@ -65,8 +65,10 @@ end of the table.
      - clk
      - 1
      - the registers of *Brno-IST interface*, "Registers", with their W1C and
-       set-wins rules, and the acknowledge side of the toggle handshake
-       (acknowledge toggle, read data and response)
+       set-wins rules, the start request, registered together with the busy
+       state of the cycle in which the CTRL write is performed, and the
+       acknowledge side of the toggle handshake (acknowledge toggle, read
+       data and response)
    * - ist_sequencer
      - clk
      - 1
@@ -1337,7 +1339,7 @@ Testbench
 ~~~~~~~~~
 
 The self-checking testbench (tb/brno_ist_tb.sv) is written from *Brno-IST
-interface* and this document by someone other than the RTL's author.  It models
+interface* and this document, not from the RTL.  It models
 the pair, its clock controller, the quiesce partner and an AXI4-Lite master,
 and takes all expected values from the reference cases.  It checks the final
 chain state, SAVED_CRC, RESTORED_CRC, SIGNATURE, STATUS, FAULT_CAUSE and
@@ -1365,7 +1367,10 @@ bench's plusargs names replace them.
      - each acknowledge withheld until its timeout (no shift after a quiesce
        timeout, a restore before the fault after a capture timeout), and
        starts with L = 0, L = ROW_BITS + 1 and while busy, each refused before
-       quiesce_req rises
+       quiesce_req rises; for each kind of run end (pass, signature fault,
+       quiesce timeout, capture timeout), a W1C of DONE and a START with the
+       same AXI timing swept over the edges around the end, which must keep
+       DONE exactly where they refuse the START
    * - *resets*
      - each reset alone and both together at 16 clk cycles, from a random
        start state, in mid-run, in mid-traffic and starting in each clk cycle
@@ -1383,7 +1388,8 @@ bench's plusargs names replace them.
        after its timeout
    * - *ROW_BITS 512*
      - a separate build of a copy of the RTL with ROW_BITS = 512, on cases
-       row512_l512 and row512_l5, and L = 513 refused
+       row512_l512 and row512_l5, L = 513 refused, and the same sweep of a
+       W1C of DONE and a START over each kind of run end
 
 The workload run prints three figures, measured at the ports from the events
 that the cycle ties fix.

@@ -77,6 +77,7 @@ module brno_ist #(
     logic [15:0]          cfg_inject_ctrl;
     logic [14:0]          cfg_inject_bits;
     logic                 start_request;
+    logic                 start_busy;
     logic                 start_accepted;
     logic                 refused_length;
     logic                 refused_busy;
@@ -213,6 +214,7 @@ module brno_ist #(
         .cfg_inject_ctrl         (cfg_inject_ctrl),
         .cfg_inject_bits         (cfg_inject_bits),
         .start_request           (start_request),
+        .start_busy              (start_busy),
         .start_accepted          (start_accepted),
         .refused_length          (refused_length),
         .refused_busy            (refused_busy),
@@ -236,6 +238,7 @@ module brno_ist #(
         .clk                     (clk_main),
         .rst_n                   (rst_main_n),
         .start_request           (start_request),
+        .start_busy              (start_busy),
         .cfg_length              (cfg_length),
         .cfg_patterns            (cfg_patterns),
         .cfg_quiesce_timeout     (cfg_quiesce_timeout),

@@ -25,6 +25,7 @@ module ist_regs (
     output logic [15:0]  cfg_inject_ctrl,
     output logic [14:0]  cfg_inject_bits,
     output logic         start_request,
+    output logic         start_busy,
 
     input  logic         start_accepted,
     input  logic         refused_length,
@@ -271,12 +272,16 @@ module ist_regs (
         end
     end
 
-    // Pulse the start request
+    // Pulse the start request, with the busy state of the cycle in which the write is performed
+    // The sequencer accepts or refuses the start at the next edge on that state, so that a
+    // start performed in the cycle in which a run ends is refused as busy.
     always_ff @(posedge clk_main or negedge rst_main_n) begin
         if (!rst_main_n) begin
             start_request <= 1'b0;
+            start_busy <= 1'b0;
         end else begin
             start_request <= write_enable & (req_address == WORD_CTRL) & req_write_strobe[0] & req_write_data[0];
+            start_busy <= busy;
         end
     end
 

@@ -7,6 +7,7 @@ module ist_sequencer #(
     input  logic                      rst_n,
 
     input  logic                      start_request,
+    input  logic                      start_busy,
     input  logic [10:0]               cfg_length,
     input  logic [15:0]               cfg_patterns,
     input  logic [15:0]               cfg_quiesce_timeout,
@@ -154,9 +155,11 @@ module ist_sequencer #(
     // Accept or refuse a start
     assign busy = (phase != PHASE_IDLE);
     assign length_ok = (cfg_length != 11'd0) && (cfg_length <= 11'(ROW_BITS));
-    assign start_accepted = start_request && !busy && length_ok;
-    assign refused_busy = start_request && busy;
-    assign refused_length = start_request && !busy && !length_ok;
+    // start_busy is the busy state of the cycle in which the start was performed. A start
+    // performed while idle finds the sequencer still idle, as only an accepted start leaves idle.
+    assign start_accepted = start_request && !start_busy && length_ok;
+    assign refused_busy = start_request && start_busy;
+    assign refused_length = start_request && !start_busy && !length_ok;
 
     // Sample the acknowledges
     // Each acknowledge is registered before it steers the run, because quiesce_ack

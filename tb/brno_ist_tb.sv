@@ -1499,6 +1499,201 @@ module brno_ist_tb;
     shadow[ADDR_STATUS[6:2]] = (32'h1 << STATUS_DONE) | (32'h1 << STATUS_PASS);
     $display("  start swept over the run's end: %0d refused as busy, %0d accepted", outcome_counts[0], outcome_counts[1]);
     check_registers("after the start sweep");
+
+    // Sweep a W1C of DONE and a START with the same timing over the end of each kind of run
+    for (int kind = 0; kind < 4; kind++)
+      for (int shift = 0; shift < 2; shift++)
+        end_sweep(kind, shift);
+    partners(0, 3, 0, 3);
+    load_case("p0_l8");
+    run_case(case_signature);
+    check_registers("after the sweeps over the end of each kind of run");
+  endtask
+
+  // One run of the loaded case with one write, a W1C of DONE or a START, whose AW and W handshakes
+  // both come lead edges before the run's end as a run of run_edges edges from its start places it.
+  // Without with_write it measures the run instead. The outcome is judged at the ports and in STATUS.
+  task automatic end_sweep_point(input bit with_write, input bit start_write, input int lead, input int run_edges, input logic [31:0] cause,
+                                 output longint start_edge, output int actual_lead, output bit kept_or_refused);
+    axi_result_t start_result;
+    axi_result_t result;
+    logic [31:0] end_status;
+    logic [31:0] value;
+    longint first_end;
+    longint target;
+    int started;
+    int ended_after_first;
+    expect_case();
+    runs_started_before = cluster.run_count;
+    runs_ended_before = cluster.runs_ended;
+    cluster.fault_may_fall = 1;
+    cluster.start_pending = 1;
+    cluster.quiesce_ack_low_since_start = 0;
+    cluster.quiesce_ack_high_since_start = 0;
+    axi_write(ADDR_CTRL, 32'h1, 4'hF, start_result, 0, 0);
+    start_edge = start_result.address_edge;
+    target = start_edge + run_edges - lead;
+    actual_lead = -1000;
+    kept_or_refused = 0;
+    end_status = (32'h1 << STATUS_DONE) | (cause == 0 ? 32'h1 << STATUS_PASS : 32'h1 << STATUS_FAULT);
+    fork
+      begin
+        await_run_end(run_limit());
+        first_end = cluster.end_edge;
+        ended_after_first = cluster.runs_ended;
+      end
+      if (with_write) begin
+        while (edge_count < target - 2)
+          @(negedge clk);
+        if (start_write) begin
+          cluster.fault_may_fall = 1;
+          cluster.start_pending = 1;
+          cluster.quiesce_ack_low_since_start = 0;
+          cluster.quiesce_ack_high_since_start = 0;
+        end
+        axi_write(start_write ? ADDR_CTRL : ADDR_STATUS, start_write ? 32'h1 : 32'h1 << STATUS_DONE, 4'hF, result, 0, 0);
+        if (!result.answered || result.response != RESP_OKAY || result.address_edge != result.data_edge)
+          report("sweep: the swept write was not answered OKAY or its AW and W handshakes were apart");
+      end
+    join
+    if (!with_write) begin
+      actual_lead = int'(first_end - start_edge);
+      wait_cycles(20);
+    end else begin
+      actual_lead = int'(first_end - result.address_edge);
+      wait_cycles(40);
+      started = cluster.run_count - runs_started_before - 1;
+      if (started > 0) begin
+        runs_started_before = cluster.run_count - 1;
+        runs_ended_before = ended_after_first;
+        await_run_end(run_limit());
+        wait_cycles(20);
+      end
+      read_register(ADDR_STATUS, value);
+      if (start_write) begin
+        kept_or_refused = value[STATUS_REFUSED_BUSY];
+        if (kept_or_refused == (started > 0))
+          report($sformatf("sweep: a START %0d edges before the end was %s", actual_lead,
+                           kept_or_refused ? "both refused and run" : "neither refused nor run"));
+        if (value != (end_status | (32'(kept_or_refused) << STATUS_REFUSED_BUSY)))
+          report($sformatf("sweep: STATUS reads 0x%08h after a START %0d edges before the end, expected 0x%08h", value, actual_lead,
+                           end_status | (32'(kept_or_refused) << STATUS_REFUSED_BUSY)));
+        if (kept_or_refused)
+          write_register(ADDR_STATUS, 32'h1 << STATUS_REFUSED_BUSY);
+      end else begin
+        kept_or_refused = value[STATUS_DONE];
+        if (value != (kept_or_refused ? end_status : end_status & ~(32'h1 << STATUS_DONE)))
+          report($sformatf("sweep: STATUS reads 0x%08h after a W1C of DONE %0d edges before the end", value, actual_lead));
+      end
+    end
+    expect_register(ADDR_FAULT_CAUSE, cause, "sweep: FAULT_CAUSE after the run");
+    if (fault !== (cause != 0))
+      report($sformatf("sweep: fault output is %b after a run with FAULT_CAUSE 0x%02h", fault, cause));
+  endtask
+
+  // For one kind of run end, sweep both writes over the edges around the end, and require that
+  // DONE is kept exactly where the START is refused. shift lengthens the run by one edge, so that
+  // the two shifts together place the writes, which the AXI side hands over at every second edge,
+  // at every edge around the end.
+  task automatic end_sweep(input int kind, input int shift);
+    logic [31:0] cause;
+    string name;
+    longint start_edge;
+    int run_edges;
+    int actual_lead;
+    bit outcome;
+    bit seen [2][0:15];
+    bit result_at [2][0:15];
+    int kept;
+    int cleared;
+    int agreed;
+    partners(shift, shift, 0, 0);
+    case (kind)
+      0: begin
+        name = "pass";
+        cause = '0;
+        load_case("p0_l8");
+        program_case(case_signature);
+      end
+      1: begin
+        name = "signature fault";
+        cause = CAUSE_SIGNATURE_MISMATCH;
+        load_case("short_l5");
+        program_case(~case_signature);
+      end
+      2: begin
+        name = "quiesce timeout";
+        cause = CAUSE_QUIESCE_TIMEOUT;
+        load_case("p0_l8");
+        quiesce_timeout = 30 + shift;
+        cluster.quiesce_withheld = 1;
+        program_case(case_signature);
+      end
+      default: begin
+        name = "capture timeout";
+        cause = CAUSE_CAPTURE_TIMEOUT;
+        load_case("short_l5");
+        capture_timeout = 30;
+        cluster.capture_withheld = 1;
+        program_case(case_signature);
+      end
+    endcase
+
+    // Take the run's length from its start's handshake to its end
+    end_sweep_point(0, 0, 0, 0, cause, start_edge, run_edges, outcome);
+    for (int w = 0; w < 2; w++)
+      for (int k = 0; k < 16; k++) begin
+        seen[w][k] = 0;
+        result_at[w][k] = 0;
+      end
+    for (int lead = -3; lead <= 9; lead++)
+      for (int w = 0; w < 2; w++) begin
+        end_sweep_point(1, w == 1, lead, run_edges, cause, start_edge, actual_lead, outcome);
+        if (actual_lead < -4 || actual_lead > 11) begin
+          report($sformatf("sweep %s: a write aimed %0d edges before the end came %0d edges before it", name, lead, actual_lead));
+          continue;
+        end
+        if (seen[w][actual_lead + 4] && result_at[w][actual_lead + 4] != outcome)
+          report($sformatf("sweep %s: two writes %0d edges before the end had different outcomes", name, actual_lead));
+        seen[w][actual_lead + 4] = 1;
+        result_at[w][actual_lead + 4] = outcome;
+      end
+    cluster.quiesce_withheld = 0;
+    cluster.capture_withheld = 0;
+    quiesce_timeout = 1024;
+    capture_timeout = 1024;
+
+    // Compare the outcomes of the two writes at each lead
+    kept = 0;
+    cleared = 0;
+    agreed = 0;
+    for (int k = 0; k < 16; k++) begin
+      if (seen[0][k])
+        if (result_at[0][k])
+          kept++;
+        else
+          cleared++;
+      if (seen[0][k] && seen[1][k]) begin
+        agreed++;
+        if (result_at[0][k] != result_at[1][k])
+          report($sformatf("sweep %s: with the handshakes %0d edges before the end, the W1C %s but the START was %s", name,
+                           k - 4, result_at[0][k] ? "kept DONE" : "cleared DONE", result_at[1][k] ? "refused" : "accepted"));
+      end
+    end
+    if (kept == 0 || cleared == 0 || agreed < 4)
+      report($sformatf("sweep %s: the sweep did not cross the end: %0d leads kept DONE, %0d cleared it, %0d taken by both writes", name,
+                       kept, cleared, agreed));
+    $display("  %s run of %0d edges (shift %0d): W1C of DONE and START agree at %0d leads, DONE kept at %0d", name, run_edges, shift,
+             agreed, kept);
+    for (int k = 0; k < 16; k++) begin
+      string w1c_outcome;
+      string start_outcome;
+      if (!seen[0][k] && !seen[1][k])
+        continue;
+      w1c_outcome = !seen[0][k] ? "not tried" : result_at[0][k] ? "kept DONE" : "cleared DONE";
+      start_outcome = !seen[1][k] ? "not tried" : result_at[1][k] ? "refused" : "accepted";
+      $display("    handshakes %0d edges before the end: W1C %s, START %s", k - 4, w1c_outcome, start_outcome);
+    end
   endtask
 
   // registers
@@ -2271,6 +2466,12 @@ module brno_ist_tb;
     run_case(case_signature);
     refused_start(513);
     refused_start(0);
+    write_register(ADDR_STATUS, 32'h1 << STATUS_REFUSED_LENGTH);
+
+    // Sweep a W1C of DONE and a START with the same timing over the end of each kind of run
+    for (int kind = 0; kind < 4; kind++)
+      for (int shift = 0; shift < 2; shift++)
+        end_sweep(kind, shift);
   endtask
 
   // Watchdog

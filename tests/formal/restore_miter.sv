@@ -60,6 +60,7 @@ module restore_miter #(
 
     // Unused outputs of the shared blocks
     // verilator lint_off UNUSEDSIGNAL
+    logic                 start_busy;
     logic                 start_accepted;
     logic                 refused_length;
     logic                 refused_busy;
@@ -102,6 +103,7 @@ module restore_miter #(
         .clk                     (clk),
         .rst_n                   (rst_n),
         .start_request           (start_request),
+        .start_busy              (start_busy),
         .cfg_length              (cfg_length),
         .cfg_patterns            (cfg_patterns),
         .cfg_quiesce_timeout     (cfg_quiesce_timeout),
@@ -318,6 +320,15 @@ module restore_miter #(
         assert (gold_chain_si == mutant_chain_si);
         assert (gold_corrected == mutant_corrected);
         assert (gold_uncorrectable == mutant_uncorrectable);
+    end
+
+    // Register busy with the start request, as the register file does
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_busy <= 1'b0;
+        end else begin
+            start_busy <= busy;
+        end
     end
 
 endmodule

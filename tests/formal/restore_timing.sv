@@ -44,6 +44,7 @@ module restore_timing (
 
     // Unused outputs
     // verilator lint_off UNUSEDSIGNAL
+    logic                 start_busy;
     logic         start_accepted;
     logic         refused_length;
     logic         refused_busy;
@@ -78,6 +79,7 @@ module restore_timing (
         .clk                     (clk),
         .rst_n                   (rst_n),
         .start_request           (start_request),
+        .start_busy              (start_busy),
         .cfg_length              (cfg_length),
         .cfg_patterns            (cfg_patterns),
         .cfg_quiesce_timeout     (cfg_quiesce_timeout),
@@ -193,6 +195,15 @@ module restore_timing (
         assert (!(read_valid && read_valid_before));
         assert (!(slice_one_launch && read_valid));
         assert (!(slice_one_launch && !row_loaded));
+    end
+
+    // Register busy with the start request, as the register file does
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            start_busy <= 1'b0;
+        end else begin
+            start_busy <= busy;
+        end
     end
 
 endmodule

@@ -67,6 +67,8 @@ module sequencer_miter #(
 
     outputs_t     gold;
     outputs_t     mutant;
+    logic         gold_start_busy;
+    logic         mutant_start_busy;
     outputs_t     used_mask;
     logic [11:0]  word_corrected;
     logic [11:0]  word_uncorrectable;
@@ -78,6 +80,7 @@ module sequencer_miter #(
         .clk                     (clk),
         .rst_n                   (rst_n),
         .start_request           (start_request),
+        .start_busy              (gold_start_busy),
         .cfg_length              (cfg_length),
         .cfg_patterns            (cfg_patterns),
         .cfg_quiesce_timeout     (cfg_quiesce_timeout),
@@ -138,6 +141,7 @@ module sequencer_miter #(
         .clk                     (clk),
         .rst_n                   (rst_n),
         .start_request           (start_request),
+        .start_busy              (mutant_start_busy),
         .cfg_length              (cfg_length),
         .cfg_patterns            (cfg_patterns),
         .cfg_quiesce_timeout     (cfg_quiesce_timeout),
@@ -234,6 +238,17 @@ module sequencer_miter #(
             end
         end
         assert ((gold & used_mask) == (mutant & used_mask));
+    end
+
+    // Register busy with the start request, as the register file does for each copy
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            gold_start_busy <= 1'b0;
+            mutant_start_busy <= 1'b0;
+        end else begin
+            gold_start_busy <= gold.busy;
+            mutant_start_busy <= mutant.busy;
+        end
     end
 
     // Start from a reset when asked to
