@@ -67,16 +67,43 @@ proc gate_balance_groups {} {
   return $found
 }
 
-# Put a delay cell in front of a gate's clock pin
+# Put a delay cell in front of a gate's clock pin, one row above the gate
+# When the nearest other cell on the gate's clock net is over 80 um away, the
+# cell takes the long wire, and it is an sg13g2_buf_8 whatever the step asks.
+# A delay cell's input has a quarter of the gate's clock pin area: on the
+# first build of the refused-start repair, 185 um of Metal4 from a leaf
+# buffer to an sg13g2_dlygate4sd1_1 beside its gate gave a cumulative antenna
+# ratio of 354 against 200, which only a diode could repair. The buffer's
+# input has 6.6 times that area. A delay cell put next to the far cell
+# instead drove the long wire itself and overshot, and 11 gates were held up
+# to 0.28 ns early. Later steps go between this cell and the gate.
 set ::gate_delay_count 0
+set ::gate_delay_reach 80.0
 proc gate_balance_delay {gate master} {
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set pin [$gate findITerm CLK]
   set net [$pin getNet]
-  set name gate_clock_delay_$::gate_delay_count
-  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   lassign [$gate getLocation] x y
-  $cell setLocation $x [expr {$y + round(3.78 * [$block getDbUnitsPerMicron])}]
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    set other [$iterm getInst]
+    if {$other eq $gate} {
+      continue
+    }
+    lassign [$other getLocation] ox oy
+    set distance [expr {(abs($ox - $x) + abs($oy - $y)) / double($dbu)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  set name gate_clock_delay_$::gate_delay_count
+  if {$nearest ne "" && $nearest > $::gate_delay_reach} {
+    puts [format "gate_balance: %s is an sg13g2_buf_8 at the end of %.0f um on %s" $name $nearest [$net getName]]
+    set master sg13g2_buf_8
+  }
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $cell setLocation $x [expr {$y + round(3.78 * $dbu)}]
   $cell setPlacementStatus PLACED
   set feed [odb::dbNet_create $block gate_clock_delay_net_$::gate_delay_count]
   $feed setSigType CLOCK

@@ -86,8 +86,67 @@ foreach name [dict keys $clock_nets] {
   }
 }
 
-# Repair what the sizing moved, then check the clock nets
-if {$sized} {
+# Guard the far sinks that sizing can't reach
+# A clock gate or register sink has no larger size, and on the first build of
+# the refused-start repair clknet_leaf_3_clk_main still broke the rules at an
+# sg13g2_slgcp_1 clock pin 323 um from its leaf buffer after jumpers. Each
+# sink of a net that still breaks them, over 80 um from the net's driver and
+# not a buffer, gets an sg13g2_buf_8 one row above it, whose input has 1.8
+# times the area of the gate's clock pin. The buffer adds about 0.04 ns to
+# that sink's branch, inside the clock gate balance's tolerance.
+set guards 0
+foreach name [dict keys $clock_nets] {
+  if {![check_antennas -net $name]} {
+    continue
+  }
+  set net [$block findNet $name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getLocation] dx dy
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || [$master getType] eq "CORE_ANTENNACELL" || [string match sg13g2_buf_* [$master getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double([$block getDbUnitsPerMicron])}]
+    if {$distance > 80.0} {
+      lappend far [list [$inst getName] [[$iterm getMTerm] getName] $distance]
+    }
+  }
+  global_route -start_incremental
+  foreach entry [lsort -index 0 $far] {
+    lassign $entry inst_name pin_name distance
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm $pin_name]
+    set guard [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_guard_$guards]
+    lassign [$inst getLocation] x y
+    $guard setLocation $x [expr {$y + round(3.78 * [$block getDbUnitsPerMicron])}]
+    $guard setPlacementStatus PLACED
+    set feed [odb::dbNet_create $block clock_guard_net_$guards]
+    $feed setSigType CLOCK
+    $iterm disconnect
+    [$guard findITerm A] connect $net
+    [$guard findITerm X] connect $feed
+    $iterm connect $feed
+    puts [format "grt_post: clock_guard_%d in front of %s/%s, %.0f um from the driver of %s" $guards $inst_name $pin_name $distance $name]
+    incr guards
+  }
+  detailed_placement {*}$::env(BRNO_DETAIL_PLACEMENT_ARGS)
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_guards.rpt
+}
+
+# Repair what the sizing and the guards moved, then check the clock nets
+if {$sized || $guards} {
   repair_antennas -iterations 3
   check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
 }
