@@ -174,7 +174,8 @@ request is the first high level sampled after the request has risen.
 been sampled low.  It stays high until the edge that raises ``core_release``
 or ``fault``, and falls at that edge.  ``capture_req`` rises once for every
 pattern, after the pattern's last shift and once ``capture_ack`` has been
-sampled low.  It falls at the edge that samples ``capture_ack`` high.  Brno-IST
+sampled low.  It falls at the edge after the one that samples ``capture_ack``
+high (A+1 in "Cycle ties").  Brno-IST
 drives ``chain_se`` low for the whole capture.  While the main domain is in
 reset both acknowledges are ignored.
 
@@ -250,10 +251,13 @@ signature compare takes place.
 Cycle ties
 ~~~~~~~~~~
 
-These relations hold exactly and are asserted in the RTL.  Edge numbers count
-rising edges of ``clk``.
+These relations hold exactly.  Edge numbers count rising edges of ``clk``.
+The RTL asserts three of them: the last save write at edge Q+L+3, the first
+restore read after it, and the rise of ``chain_se`` at edge R0+3.
 
-* Let S be the edge that accepts the start.  ``quiesce_req`` rises at edge
+* Let S be the edge that accepts the start.  For a CTRL.START write, S is the
+  edge after the one that ends the cycle in which the write is performed.
+  ``quiesce_req`` rises at edge
   S+1 if ``quiesce_ack`` is low at edge S, and otherwise at the edge after the
   first later edge that samples it low.
 * Let Q be the first edge that samples ``quiesce_ack`` high while
@@ -285,6 +289,10 @@ rising edges of ``clk``.
 * The run ends with ``core_release`` or ``fault`` rising at most 12 edges
   after the last restore shift edge R0+3+L.  The full restore, counted from
   R0 to that edge, thus takes at most L+15 cycles.
+* SAVED_CRC is latched at edge Q+L+3 and RESTORED_CRC at edge R0+L+4.
+* STATUS.PHASE becomes 1 at S, 2 at Q+1, 3 at each edge C, 4 at A+1 before
+  patterns 2 to P, 5 at Q+L+1 when P = 0, 6 at F (Q+L+4 when P = 0), 7 at
+  R0+3+L and 0 at the edge that ends the run.
 
 With L = 768 both counts stay within the 784 cycles of the specification.
 
@@ -327,7 +335,8 @@ The check raises ``fault`` when any of these holds, and otherwise pulses
 
 ``fault`` stays high until the next accepted start or a main-domain reset.
 ``quiesce_req`` falls at the edge that raises ``core_release`` or ``fault``,
-and STATUS.DONE sets at the same edge.
+and STATUS.DONE sets at the same edge.  FAULT_CAUSE is written at the edge
+that ends the run, with a bit set for every cause that holds.
 
 Algorithms
 ----------
@@ -509,8 +518,8 @@ Requests that meet
 * A read and a write presented to the AXI port in the same cycle are both
   accepted.  The write is performed first, so a read of the written register
   returns the new value.
-* A read and a write that reach the main domain in different cycles are
-  performed in that order.
+* A read and a write that the port takes in different cycles are performed in
+  the order taken, and a write counts as taken with its later half.
 * A W1C write to STATUS in the cycle in which the hardware sets the same bit
   leaves the bit set.
 * A start while busy is refused and sets REFUSED_BUSY.  It does not disturb the
@@ -534,9 +543,10 @@ a read on R once the main domain has performed it.  BRESP and RRESP are OKAY
 (0b00) or SLVERR (0b10), and RDATA is 0 with SLVERR.
 
 The main domain answers an access three ``clk`` cycles after it performs it.
-A write takes effect at the edge that ends the cycle in which it is performed.
-A read returns the register's value in the following cycle, so that a flag set
-or a count advanced in either cycle is seen by the read.
+A write takes effect at the edge that ends the cycle in which it is performed,
+except that a CTRL.START is decided on the state of that cycle and accepted or
+refused at the next edge (S in "Cycle ties").  A read returns the value that the register holds after the edge that ends the
+cycle in which the read is performed.
 If it has seen its own reset in that time, the answer is SLVERR, and a write
 in that window may or may not have taken effect.
 
