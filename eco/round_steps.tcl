@@ -31,14 +31,15 @@ proc eco_load {} {
   source $::env(PLATFORM_DIR)/setRC.tcl
 
   # Time the routed tree at the revision's period
+  # The wires are read before the constraints, so that the port budgets'
+  # reference registers are picked on the routed wires, as sign-off picks them.
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+  }
   set ::clock_tree_built 1
   source $::env(BRNO_FUNC_SDC)
   set_propagated_clock [all_clocks]
   puts "eco: clk period [get_property [get_clocks clk] period] ns"
-
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
-  }
 }
 
 # Report setup at the slow corner and hold at the fast corner

@@ -32,6 +32,19 @@ set ::clock_tree_built 1
 source $::env(BRNO_FUNC_SDC)
 set_propagated_clock [all_clocks]
 
+# Constrain again on the routed wires
+# The port budgets count from the register whose clock arrives nearest the
+# mean (at_mean_arrival), which the constraints pick when they are read. Read
+# before the extracted wires, they picked it on the estimate: on the first
+# build of the refused-start repair the stage read +0.08 ns of hold at
+# chain_so[104], and with the register picked on the same routed wires, as
+# sign-off picks it, -0.01 ns (sign-off: -0.005 ns). The constraints are read
+# again after every read of extracted wires.
+proc brno_constrain_routed {} {
+  source $::env(BRNO_FUNC_SDC)
+  set_propagated_clock [all_clocks]
+}
+
 # Report timing and electrical misses at both corners
 proc report_misses {when} {
   foreach corner $::env(CORNERS) {
@@ -73,6 +86,7 @@ foreach {corner scale} {slow 1.33 fast 0.9} {
 
 # Read the extracted routed wires
 brno_extract_routed $::env(RESULTS_DIR)/$repair_input $::env(RESULTS_DIR)/${repair_stem}_before
+brno_constrain_routed
 report_misses "before repair"
 set routed_spef ${repair_stem}_before
 
@@ -114,6 +128,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/${routed_spef}_$corner.spef
   }
+  brno_constrain_routed
 
   # Repair slew and capacitance
   repair_design_helper
@@ -177,6 +192,7 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 
   # Time the written database on a fresh extraction
   brno_extract_routed $unchecked $::env(RESULTS_DIR)/${repair_stem}_after
+  brno_constrain_routed
   report_misses "after pass $pass"
   set routed_spef ${repair_stem}_after
 
