@@ -382,10 +382,14 @@ layers, and reasoned its cases from them without running anything.
      - The sizing fallback for clock antennas takes only buffer sinks, and
        it runs after the balance trims without trimming again.
      - medium
-     - Open.  A clock net that it can't protect stops the global route stage
-       (FLW-941), and any diode on a clock net stops it (FLW-940), so no
-       such build goes on.  The clock-tree check after sign-off judges the
-       balance on the routed wires.
+     - Open for the trim.  A clock gate or register sink over 80 um from its
+       net's driver now gets an sg13g2_buf_8 in front of it when jumpers and
+       sizing leave the net breaking the rules; it adds about 0.04 ns to
+       that branch, which nothing trims again.  A clock net that is still
+       not protected stops the global route stage (FLW-941), and any diode
+       on a clock net stops it (FLW-940), so no such build goes on.  The
+       clock-tree check after sign-off judges the balance on the routed
+       wires.
      - the global route stage's log; ``make clock-tree``
    * - P8
      - The ECO rounds do not read the clock layer rule.

@@ -860,7 +860,11 @@ of the branch, and on the first routed base the gated registers came out
 between 0.34 ns early and 0.52 ns late against the ungated ones.  Once the
 tree is built, each gate is brought within 0.06 ns of the ungated registers'
 mean arrival.  An early gate gets delay cells in front of its clock pin, and
-a late gate's clock pin moves up its feeding chain one buffer at a time.  The
+a late gate's clock pin moves up its feeding chain one buffer at a time.  A
+delay cell's input has a quarter of the gate's clock pin area, so when the
+nearest other cell on the gate's clock net is over 80 um away, the first
+delay step is an sg13g2_buf_8, whose input can take the long wire within
+the antenna ratio.  The
 balance is repeated after the channel split, whose buffers join the tree.
 The macro lead, the AXI balance and the port registers are trimmed against
 the same mean, with every arrival read midway between its early and late
@@ -879,8 +883,9 @@ No clock net carries an antenna diode, since a diode is a load that the tree
 was not balanced with. When antenna repair puts a diode on a clock net in
 global routing, the diode is removed and the net gets jumpers instead. Where
 repair places no jumper, as on a vertical Metal4 run that ends at a buffer
-input, that buffer is sized up for more gate area. The stage fails when the
-net still breaks the antenna rules. The route repair
+input, that buffer is sized up for more gate area, and a clock gate or
+register input over 80 um from the net's driver gets an sg13g2_buf_8 in
+front of it. The stage fails when the net still breaks the antenna rules. The route repair
 stage and the clock-tree check fail on any diode on a clock net, and the
 check also fails on a clock net over Liberty's capacitance, slew or fanout
 limit. You can see both checks fail with
