@@ -48,6 +48,11 @@ set output [open $::env(BRNO_FLOW_SLACK) w]
 set prefix $::env(OBJECTS_DIR)/correlate
 foreach {name factors} [list nominal {slow 1.0 fast 1.0} scaled {slow 1.12 fast 0.945}] {
   brno_extract_routed $::env(RESULTS_DIR)/$::env(BRNO_CORRELATE_ODB) ${prefix}_$name $factors
+
+  # Pick the port budgets' reference registers on these wires, as the repair
+  # stage and sign-off do
+  source $::env(BRNO_FUNC_SDC)
+  set_propagated_clock [all_clocks]
   foreach endpoint $endpoints {
     lassign $endpoint corner delay pin
     set paths [find_timing_paths -to [find_endpoint $pin] -corner $corner -path_delay $delay]
