@@ -265,15 +265,23 @@ puts "clock_branches: $::delay_count delay cells in the macro branch"
 # Delay the axi_clk tree to the register mean of clk
 # Delay cells go between the AXI clock mux and the root buffer, beside the
 # mux, where each drives only the next cell's input. The last steps are
-# buffers of about 0.1 ns, so that the mean ends within 0.05 ns below clk's.
+# buffers of about 0.1 ns, so that the mean ends within 0.05 ns below its aim.
 # A last delay cell of 0.2 ns had left it up to 0.2 ns late.
+# The aim is 0.13 ns after clk's mean on this estimate. From the estimate to
+# sign-off's routed wires clk's register mean moved 0.121 ns later in run 26
+# and 0.151 ns in the first build of the refused-start repair, whose axi_clk
+# mean then stood 0.174 ns early against a band of 0.15 ns, while axi_clk's
+# own mean moved 0.007 and 0.010 ns. The clk tree's many long leaf nets are
+# estimated here on Metal4 and Metal5 and routed on the signal layers.
 set axi_mux [$block findInst u_axi_clk_mux.u_mux]
 set axi_tolerance 0.05
+set axi_aim 0.13
 for {set round 0} {$round < 16} {incr round} {
   set register_mean [mean_clock_arrival clk slow]
   set axi_mean [mean_clock_arrival axi_clk slow]
-  puts [format "clock_branches: axi_clk registers at %.3f ns against %.3f ns" $axi_mean $register_mean]
-  set gap [expr {$register_mean - $axi_mean}]
+  puts [format "clock_branches: axi_clk registers at %.3f ns against %.3f ns, aim %.3f ns" $axi_mean $register_mean \
+    [expr {$register_mean + $axi_aim}]]
+  set gap [expr {$register_mean + $axi_aim - $axi_mean}]
   if {$gap < $axi_tolerance} {
     break
   }
