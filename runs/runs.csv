@@ -27,3 +27,9 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 26_first_build,2026-12-26,929481c,first build of release 1.1 base (signoff --record),0.217,0,0.051,0,0,795424
 26_first_build,2026-12-26,929481c,first build of release 1.1 eco round 1 at 7.25 ns (signoff --record),0.151,0,0.051,0,0,795438
 27_second_build,2026-12-26,929481c,repeat of run 26 (views only; databases and manifests equal to run 26),,,,,,
+28_refused_start,2026-12-26,283d352+2e978f8,first build of the refused-start RTL: global route stopped twice (clock-net diodes) and the tree stage once,,,,,,
+28_refused_start,2026-12-26,fd13081,base with guard buffers (signoff --record: FAIL on hold at chain_so and dft_scan_in ports),0.358,0,-0.013,0,0,
+29_refused_start,2026-12-26,06dda2c,base with port references picked on routed wires (signoff --record: PASS; own clock-tree check FAIL axi_clk -0.174 ns),0.374,0,0.042,0,0,793590
+29_refused_start,2026-12-26,06dda2c,eco round 1 at 7.25 ns (signoff --record: PASS; own clock-tree check FAIL),0.177,0,0.042,0,0,793595
+30_refused_start,2026-12-26,68a0966,base with the axi_clk aim (fresh clone; signoff --record: PASS; own checks passed),0.327,0,0.042,0,0,793854
+30_refused_start,2026-12-26,68a0966,eco round 1 at 7.25 ns (signoff --record: PASS),0.124,0,0.042,0,0,793871

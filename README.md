@@ -11,17 +11,76 @@ OpenROAD-flow-scripts: the base revision at 133 MHz (7.52 ns), and later a
 
 ![Routed layout](doc/layout.png)
 
-The picture shows the base's final database of the first build of
-release 1.1 (run 26 of commit 929481c): the column of twelve data macros on
-the west edge with its six pin channels, the two check macros at the ends of
-the east region and the TopMetal1 straps.  `doc/spares.png` shows the 32
-spare groups of the same database.  `doc/congestion.png` is the global
-route usage of release 1.0's clock tree database (release run 23,
-`make congestion-map`; the macros read as full).
+The picture shows the base's final database of run 30 (commit 68a0966):
+the column of twelve data macros on the west edge with its six pin channels,
+the two check macros at the ends of the east region and the TopMetal1
+straps.  `doc/spares.png` shows the 32 spare groups of the same database.
+`doc/congestion.png` is the global route usage of release 1.0's clock tree
+database (release run 23, `make congestion-map`; the macros read as full).
+
+## Current build: the refused-start repair
+
+The design on main refuses a CTRL.START performed in the cycle in which a
+run ends, as *Brno-IST interface*, "Requests that meet", asks.  Release 1.0
+(commit 992bb0f, tag `v1.0`) and the first build of release 1.1 (run 26 of
+commit 929481c) accept such a start and begin a new run: their register file
+registered the decoded START and the sequencer checked it against busy one
+cycle later, when the ending run had already gone idle.  The register file
+now registers busy together with the request (commit 2e978f8).  Every
+accepted start keeps its timing.  The refuse run of the bench and the
+ROW_BITS 512 run sweep a W1C of DONE and a START with the same AXI timing
+over the end of a pass, a signature fault, a quiesce timeout and a capture
+timeout, and fail on the old RTL at 3 edges before the end.
+
+The change is in the RTL, so both revisions were built again from synthesis
+(runs 28 to 30, `runs/28_refused_start.rst`), not by a metal-only change.
+The ECO round script names no cell and planned itself again on the new
+base; no round script or patch of an earlier base is left unused.  The
+builds needed three changes of the flow:
+
+- A clock gate over 80 um from the nearest other cell on its clock net gets
+  an sg13g2_buf_8 as its first delay step, and global routing puts an
+  sg13g2_buf_8 in front of a far clock gate or register input that jumpers
+  and sizing leave breaking the antenna rules (run 28 had stopped on two
+  clock-net diodes).
+- The routed repair and the ECO round pick the port budgets' reference
+  registers on the extracted routed wires, as sign-off does (run 28's base
+  missed hold by 0.013 ns at chain_so ports that the repair had read at
+  +0.08 ns).
+- The axi_clk tree aims 0.13 ns after clk's estimated mean, since clk's mean
+  moves 0.12 to 0.15 ns later on the routed wires (run 29's axi_clk mean
+  stood 0.174 ns early against the 0.15 ns band).
+
+Run 30 is `make release` with `RELEASE_SIGNOFF=--record` on a fresh clone
+of commit 68a0966, beside the project, with an empty build folder and an
+empty HOME.
+
+| Target | Specification | Base, 7.52 ns | ECO revision, 7.25 ns |
+|---|---|---|---|
+| Sign-off verdict (`signoff run --record`) | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks |
+| Setup, slow corner | 0 | +0.327 ns | +0.124 ns |
+| Hold, every corner and mode | 0 | +0.042 ns | +0.042 ns |
+| Setup at 7.25 ns | 0 after the rounds | +0.055 ns on the round's extraction (ECO start) | +0.124 ns |
+| Clock tree on sign-off's SPEF | lead 0.90 to 1.30 ns, axi_clk within 0.15 ns, no diode | lead 0.918 to 1.097 ns, axi_clk +0.023 ns, 0 diodes | the same tree: passed |
+| Full save / restore at L = 768 | at most 784 cycles | 771 / 775 | 771 / 775 |
+| Cells | about 31,000 (at most 62,000) | 35,017 synthesized, 39,291 instances by the ECO counting rule (480 spares and 192 spare ties among them), 793,854 um2 | 5 resized, 5 of 39,291 (budget 1,178) |
+| Static IR drop | 2% per rail | 0.26% (VSS), 0.18% (VDD) | 0.27% (VSS), 0.18% (VDD) |
+| Power (workload) | | 65.1 mW | 67.5 mW |
+| Equivalence | proved | netlist against the RTL and the synthesized netlist passed | equiv and frozen passed against the base |
+| Project's own checks | pass | check-final, clock-tree, scan-sim, spares, xsim, xsim-netlist, prove-mutants passed | check-final, clock-tree, scan-sim, spares, xsim, xsim-netlist and `make eco-check` passed; prove-mutants FAILED on a time-out (see Status) |
+
+Every figure of the table comes from run 30 of commit 68a0966: the sign-off
+reports of both revisions, the ECO round's log, `make eco-check` and the
+own checks of `scripts/release.sh` (`runs/28_refused_start.rst`, rows 30 of
+`runs/runs.csv`, the last row of `runs/eco_rounds.csv`; `runs/signoff.csv`
+holds these figures).  Run 30 is not a release run: it ran without the
+release bars.
 
 ## Release 1.0
 
-**Release 1.0 is commit 992bb0f**, built and signed off by release run 23:
+**Release 1.0 is commit 992bb0f**, built and signed off by release run 23.
+It accepts a CTRL.START performed in the cycle in which a run ends, which the
+current build repairs (above).  Release run 23 was
 one `make release` on a fresh clone of that commit, beside the project, with
 an empty build folder and an empty HOME (2 h 19 min, record in
 `runs/23_release.rst`).  Both revisions passed the sign-off command at the
@@ -63,8 +122,10 @@ held; it now holds run 26's, the first build of release 1.1.
 
 ## Release 1.1, first build
 
-Release 1.1 keeps release 1.0's function, pins, outline, macro placement,
-clocks and targets, and changes the base layers.  No file of rtl/ changed.
+Release 1.1 was to keep release 1.0's function, pins, outline, macro
+placement, clocks and targets, and change the base layers.  No file of rtl/
+changed, so it has release 1.0's refused-start defect; it was not released,
+and the current build carries its base layers on with the repaired RTL.
 What changed from 1.0:
 
 - Spare cells: 480 spares in 32 groups of 15 (two reset scan flops, XOR,
@@ -105,79 +166,69 @@ Every figure of the table comes from run 26 of commit 929481c.
 
 ## Status
 
-Release 1.0 (commit 992bb0f, tag `v1.0`) stands as signed off.  Release 1.1
-is built but not yet released: its first build passed both sign-offs and
-every own check, and a second clean build of the same commit gave the same
-databases and hand-off manifests.  Still to come is the release run, one
-`make release` with the release bars on a fresh clone of the commit that
-holds run 26's manifests; it passes only if its manifests equal them.
+Release 1.0 (commit 992bb0f, tag `v1.0`) stands as the last release, with
+the refused-start defect.  Main holds the repaired RTL, built and signed off
+at both clocks in run 30 (commit 68a0966), with the figures above.  No
+release run or tag has been made of it.
 
-Closed for release 1.1:
+Closed in the current build:
 
-- A repeatable build.  Every list of design objects that the flow, the ECO
-  round and the hand-off walk is ordered by name or coordinates (the pin
-  channels' fence members and the shared ties were ordered by OpenDB
-  handle), and the hand-off GDS and SPEF are dated from `SOURCE_DATE_EPOCH`
-  or 1 January 1970.  Runs 26 and 27, two clean clones of 929481c, gave the
-  same databases at every stage and equal manifests for both revisions.
-- The clock tree on the routed wires (run 25, run 26).  The trunks route on
-  Metal4 and Metal5 and are estimated there, each clock pin drives its long
-  wire through a buffer, the macro lead aims at 1.0 ns and port registers
-  are trimmed from 0.08 ns early.  No clock net carries an antenna diode:
-  global routing replaces one by jumpers or a larger buffer, the flow stops
-  on any that remains, and the own clock-tree check fails on a diode or on a
-  load over a limit (seen failing on `tests/cases/clock_antenna_diode.tcl`
-  and `clock_leaf_overloaded.tcl`).
-- The routed repair (run 24, run 26).  Its own timing had left
-  u_crc.partial[95] 0.18 ns better than the routed wires, through one net
-  timed on its placement estimate.  Changed nets are now timed on a scaled
-  estimate, and the last stage is judged on extracted routed wires after its
-  incremental route.  Run 26: +0.215 ns in the flow, +0.217 ns at sign-off;
-  `make correlate` within 11 ps in setup and 30 ps in hold.
-- Spare cells (*Brno-IST specification*, "Spare cells"; doc/integration.rst,
-  "Spare cells"; `make spares`).  eco-check counts a connected spare and a
-  load moved onto it, and fails on a spare that lost its place, flag or tie.
-- Both revisions signed off on the new base (run 26, `--record`, figures in
-  `runs/signoff.csv`), with ECO round 1 planned again from the new base's
-  path list at 7.25 ns.  The one cell that sign-off's frozen check counted
-  as moved in run 23 (two in run 26) is a resized cell that the legalizer
-  shifted by one site; eco-check lists those apart and counts them once.
-- A review of the changed plan (P1 to P12 in doc/design_review.rst).
+- A CTRL.START performed in the cycle in which a run ends is refused as
+  busy, and leaves DONE, PASS, FAULT_CAUSE and `fault` of the ended run as
+  they are.  The bench's sweep fails on the RTL before the repair and passes
+  after it (commit 2e978f8); sign-off's bench, coverage, mutants, gatesim,
+  equiv and rtl checks passed in run 30.  `make prove-mutants` passed with
+  the miters that register busy as the register file does.
+- *Brno-IST interface* states the edge S of a START write, the fall of
+  capture_req at A+1, the value a read returns, when FAULT_CAUSE is written,
+  the latch edges of SAVED_CRC and RESTORED_CRC, the edges of STATUS.PHASE
+  and the order of accesses in terms of the port (commit cdaca07); the
+  edges were read off a traced simulation of the p0, signature and ecc
+  runs.  Its cycle ties no longer claim that the RTL asserts all of them.
+- The flow's three changes above, each found on a build that stopped or
+  failed (runs 28 and 29).
 
-Also closed, from release 1.0: the specification and interface (doc/), the
+Also closed, from earlier: the specification and interface (doc/), the
 review table, the reference model, the RTL with all 14 macros, the
-testbench (16 runs, 100% line and branch coverage, both mutant draws
-passing, every survivor proved unseen by `make prove-mutants`), the
-constraints of both modes, scan in 16 chains, floorplan, pins, grid, shared
-tie cells, routing, the ECO round stage with its sign-off variant, the
-hand-off views (`make handoff`) and the integration notes
-(doc/integration.rst), which still give release 1.0's figures except for
-the spare cells.
+testbench (100% line and branch coverage, both mutant draws passing, every
+survivor proved unseen by `make prove-mutants`), the constraints of both
+modes, scan in 16 chains, floorplan, pins, grid, shared tie cells, spare
+cells, routing, the ECO round stage with its sign-off variant, the hand-off
+views (`make handoff`) and the integration notes (doc/integration.rst),
+which still give release 1.0's figures except for the spare cells.
 
 What is open:
 
-- The release run of release 1.1, and with it the tag `v1.1`.  Run 26 ran
-  without the release bars; its figures are recorded, so the release run's
-  record check compares with them.
-- The clock tree passes with little room in run 26: the macro leads are
-  0.923 to 1.282 ns in a band of 0.90 to 1.30 ns, and the axi_clk mean is
-  0.095 ns before clk's against 0.15 ns.  The tree stage still estimates the
-  leaf nets on the trunk layers, so the routed clk mean came 0.11 ns later
-  than the estimate.  Since the build repeats, every build of this commit
-  gives these figures; a change to the tree stage moves them.
+- Run 30's own checks of the ECO revision failed in one place:
+  `make prove-mutants`, which reads only the sources, got no verdict within
+  30 min on its bad input `tests/cases/formal_unpack_gate_last_slice.json`
+  (abc pdr on the restore miter), which gave its counterexample in about a
+  minute in the base's checks of the same run.  The cause of the time-out
+  was not found.
+- A release run of the repaired design (`make release` with the release
+  bars on a fresh clone of the commit that holds run 30's manifests), and a
+  tag for it.  Run 30 recorded its figures with `--record`, so the release
+  run's record check compares with them.
+- The clock tree balances axi_clk against clk with an aim that compensates
+  the routed shift of clk's mean, measured on three builds; the tree stage
+  still estimates clk's leaf nets on the trunk layers.  A change to the tree
+  moves the shift.
+- The reference register of the port budgets is the one register nearest
+  the mean, so hold at the chain_so and dft_scan_in ports moves with the
+  choice; the flow now picks it on the same wires as sign-off, but the shift
+  mode, whose test_clk reference differs, is not timed by the flow.
 - Review findings left open: test_clk's nets are signal nets to the flow's
-  diode rule (the own check covers them in the shift mode), the antenna
-  sizing fallback takes only buffer sinks and stops the stage otherwise,
+  diode rule (the own check covers them in the shift mode), the guard
+  buffer and the buffered delay step are not trimmed again after routing,
   and the ECO rounds do not read the clock layer rule (P6 to P8).
-- Run 27 did not reach a sign-off verdict of its own: with four sign-off
-  runs at once the machine ran out of memory, and its views were written
-  from sign-off's parasitics check alone.
-- The clock tree costs 36 of the worst 50 paths of run 26's base at
-  7.25 ns more than 0.1 ns (`scripts/clock_cost.tcl`), mostly about 0.21 ns
-  of derate on paths whose clocks part at the root buffer.
+- The clock tree costs many of the worst paths at 7.25 ns more than 0.1 ns
+  of derate on paths whose clocks part at the root buffer
+  (`scripts/clock_cost.tcl`).
 - Density was never checked, and the block holds no metal fill (the chip's).
   Without `--release` the sign-off command also runs the kit's extra DRC
-  rules, which passed in run 26.
+  rules.
+- Run 27 did not reach a sign-off verdict of its own (memory, with four
+  sign-off runs at once).
 
 Stages of the flow are kept across a fresh checkout when the content of their
 inputs is unchanged (`scripts/restamp.sh`); any change of content makes the
