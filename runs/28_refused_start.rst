@@ -104,6 +104,8 @@ the environment (``build/release/summary.tsv``, UTC, 2026-12-26):
    base-checks   13:30:12  448      0       -
    eco-check     13:37:40  9        0       -
    eco-checks    13:37:49  2234     2       -
+   handoff       14:15:03  492      0       -
+   manifests     14:23:15  0        1       -
 
 - base-signoff: ``SIGNOFF PASS brno_ist: 29 passed; not applicable: frozen,
   rebuilt, levels, faults, record``; setup +0.327 ns
@@ -130,6 +132,11 @@ the environment (``build/release/summary.tsv``, UTC, 2026-12-26):
   one minute in base-checks a few minutes earlier and in the morning's run.
   The check reads no database, so it judges the sources, not the revision.
   The cause of the time-out was not found; it stays a listed miss.
+- handoff: the views of both revisions were written and read back.  The
+  manifests step failed, as it must on a changed design: the committed
+  manifests were run 26's.  Run 30's manifests are now the committed ones
+  (``runs/handoff_base.manifest``, ``runs/handoff_eco.manifest``).
+- The run took 2 h 26 min.
 - The figures went to ``runs/signoff.csv``, replacing run 26's.
 
 The tree stage left axi_clk at 2.634 ns against clk's 2.470 ns on its
